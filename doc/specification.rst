@@ -56,11 +56,12 @@ Frame control
      - a new frame is accepted; a frame that has had fewer than 32 valid
        cycles is aborted first
    * - frame start while ``CTRL.RUN`` is 0
-     - ignored; a frame in progress continues
+     - not a start; with a frame in progress the cycle is an ordinary valid
+       cycle of that frame
    * - valid cycle after the 32nd of a frame, or with no frame in progress
      - ignored
    * - ``CTRL.RUN`` is 0 and the frame in progress has had no valid cycle for
-       64 consecutive ``clk`` cycles
+       64 consecutive ``clk`` cycles (counted whatever ``CTRL.RUN`` was)
      - the frame is aborted
    * - core reset
      - every frame in progress or in flight is lost, with no sum
@@ -223,6 +224,14 @@ seed queue or the record FIFO full is dropped: its record is not sent, its sum
 is not added, ``DROP_COUNT`` counts it and its frame's sum carries the drop
 flag. A drop never disturbs records already queued.
 
+The seed queue holds whole rows. A row with seeds joins it only while no
+earlier frame's end is still waiting there, otherwise its seeds are dropped.
+Where only part of a row fits, the newest seeds (highest columns) are dropped.
+The record FIFO counts its free entries at the start of a cycle, so reads in
+that cycle make no room, and the records beyond the free entries (the newest)
+are dropped. At most one sum leaves a cycle, and a frame's sum can leave in
+the same cycle as the next frame's first records.
+
 Frame context and settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -234,12 +243,12 @@ stage, even while the next frame is already entering the block.
 The settings ``CRYSTAL_THR`` and ``SEED_THR`` have a staging copy, written over
 AXI and read back, and two working copies. Each frame uses one working copy,
 chosen at its start. A write to a setting marks an update pending
-(``STATUS.PENDING``). The staging
-copy is loaded into the working copy that is not in use as soon as no frame
-in flight uses that copy, and every frame that starts after the load uses it.
-Until then new frames keep the current copy. A frame is in flight from its start until its sum has left. The copies are
-therefore never changed for a frame that uses them, and every frame is judged
-with exactly one set of settings. With complete frames back to back, a write
+(``STATUS.PENDING``). The staging copy is loaded into the working copy that
+is not in use as soon as no frame in flight uses that copy, and every frame
+that starts after the load uses it. Until then new frames keep the current
+copy. A frame is in flight from its start until its sum has left. The copies
+are therefore never changed for a frame that uses them, and every frame is
+judged with exactly one set of settings. With complete frames back to back, a write
 whose response arrives before a frame start takes effect at that frame start
 or at the next one.
 
@@ -335,6 +344,9 @@ slow-corner clock-to-output is 5.1 to 5.4 ns. Address, write data and mask come
 from one register set in ``clf_memctl``, ahead of the per-bank address
 multiplexers, so that the slow-corner input hold of the banks (0.85 ns on the
 address, up to 1.0 ns on data and mask) is padded once, ahead of the fan-out.
+The data path's lane address comes from the crystal index and phase registers
+of the input stage, which need the same padding ahead of their fan-out to the
+eight banks, as do the lane bank enables.
 
 A lane bank is enabled only for a crystal with non-zero energy. Bank 8 is read
 only for a row that holds a seed candidate (a calibrated energy of at least
