@@ -165,7 +165,14 @@ ignored.
      - 0
      - bits 15:0, dropped clusters, saturating at 0xFFFF
 
-Undefined register bits read as 0 and ignore writes. A write to a register
+Undefined register bits read as 0 and ignore writes. Any write to
+``CRYSTAL_THR`` or ``SEED_THR`` sets ``STATUS.PENDING``, even one with no
+strobe bit set. ``STATUS.PENDING`` reads 1 only while frames in flight still
+use the working copy that the update must go to, since the load follows one
+``clk`` cycle after the last of them has sent its sum (one cycle after the
+write when none is in flight). ``STATUS.IDLE`` rises two ``clk`` cycles after
+``CTRL.RUN`` is cleared or the last frame's sum leaves, whichever is later,
+and falls in the cycle after ``CTRL.RUN`` is set. A write to a register
 changes only the bytes whose ``wstrb`` bit is set. A write to ``STATUS`` or
 ``FRAME_COUNT`` is ignored and answered OKAY. A write to ``ABORT_COUNT`` or
 ``DROP_COUNT`` clears it, whatever the data and strobes. Any other address
@@ -223,11 +230,16 @@ Resets
      - both outcomes
 
 Internal resets are asserted and released by clocked flops, so both clocks
-must run during a reset. ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` stay low while either reset is low and rise within 8
-``aclk`` cycles after both are high. ``s_axi_bvalid`` and ``s_axi_rvalid`` are
-low while ``aresetn`` is low. After ``rst_n`` rises, ``CTRL.RUN`` is 0, so no
-frame is accepted until it is set.
+must run during a reset, and a reset acts only after its synchronizer.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at the second
+``aclk`` edge after either reset pin falls (the third if the synchronizer goes
+metastable), stay low while either reset is active, and rise within 8 ``aclk``
+cycles after both pins are high. ``s_axi_bvalid`` and ``s_axi_rvalid`` clear
+at the same edge after ``aresetn`` falls. A transfer taken before that edge
+is answered SLVERR on a core reset, and not at all on an AXI reset. On a core
+reset only complete requests are answered SLVERR. A write of which only AW or
+only W had been taken waits and is executed normally after the reset. After
+``rst_n`` rises, ``CTRL.RUN`` is 0, so no frame is accepted until it is set.
 
 Requests that meet
 ------------------

@@ -138,7 +138,7 @@ module clf #(
   clf_regs regs (
     .clk               (clk),
     .core_rst_sync_n   (core_rst_sync_n),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .core_rst_n        (core_rst_n),
     .req_toggle        (req_toggle),
     .req_write         (req_write),
@@ -187,7 +187,6 @@ module clf #(
   clf_memctl memctl (
     .clk        (clk),
     .core_rst_n (core_rst_n),
-    .scan_en    (scan_en),
     .bank_req   (bank_req),
     .bank_write (bank_write),
     .bank_sel   (bank_sel),
