@@ -1,0 +1,16 @@
+module sg13g2_slgcp_1 (
+  output wire GCLK,
+  input  wire GATE,
+  input  wire CLK,
+  input  wire SCE
+);
+
+  reg enable;
+
+  always_latch begin
+    if (!CLK) enable = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
