@@ -276,8 +276,41 @@ over every legal seed pattern of 16 rows (the generator is in ``model/``).
      - 24
      - rows of 5 and 3 seeds alternating
 
-A frame arrives every 32 cycles, so N = 2 cannot keep up. The block is built
-with N = 4 (parameter ``N_CLASSIFIERS``).
+A frame arrives every 32 cycles, so N = 2 cannot keep up, and N = 3 keeps up
+with no margin. The trial synthesis of the whole design gave the counts below
+(Yosys and ABC, before scan, buffers and ties left out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - cells
+     - cell area (um2)
+     - flops
+   * - 3
+     - 37,504
+     - 607,149
+     - 6,626
+   * - 4
+     - 37,679
+     - 604,484
+     - 6,432
+   * - 5
+     - 40,198
+     - 636,269
+     - 6,678
+   * - 6
+     - 42,008
+     - 663,579
+     - 6,924
+
+N = 3 needs a seed queue of two rows, which costs about what its missing
+classifier saves, so N = 3 and N = 4 are within 0.5% of each other in cells
+and N = 4 is smaller in area. The block is built with N = 4 (parameter
+``N_CLASSIFIERS``), which leaves 8 of 32 cycles of margin on the worst legal
+frame. Every count is about 17% over the requirements' estimate of 32,000
+cells. The planned size is corrected to this count rather than the logic
+padded or cut.
 
 Pipeline and latency
 --------------------

@@ -1,8 +1,9 @@
 include = "signoff/clf.limits.toml"
 design = "design.json"
+related_clocks = [["clk", "aclk"]]
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/clf/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/clf/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/clf/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/clf/base/6_final.gds"
 
@@ -16,3 +17,50 @@ sdc = ["constraints/clf_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/clf_shift.sdc"]
+
+# test pins in functional mode, held by case analysis or unused
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# functional ports at tester speed in shift mode
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the scan_out gates are added by the flow after synthesis; functional mode holds scan_en and test_mode low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the clk tree to the aclk tree"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "each reset pin feeds only a two-flop synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode routes both resets around their synchronizers; the tester changes them only with the clocks stopped"

@@ -1,0 +1,42 @@
+# clocks
+# Shift runs both trees at 25 MHz in phase.
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name aclk -period 40.0 [get_ports aclk]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+source constraints/clf_electrical.sdc
+
+# test pins
+# Shift holds scan_en high, which also opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+# test_mode routes both resets around their synchronizers in shift.
+set_case_analysis 1 [get_ports test_mode]
+
+source /opt/signoff/sdc.tcl
+
+# scan chains
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# functional ports at tester speed
+set_input_delay {*}$core -max 10.0 [get_ports {xtal_* inj_* scan_en test_mode}]
+set_input_delay {*}$core -min 0.0 [get_ports {xtal_* inj_* scan_en test_mode}]
+set_output_delay {*}$core -max 10.0 [get_ports link_*]
+set_output_delay {*}$core -min 0.0 [get_ports link_*]
+
+set axi [at_mean_arrival aclk]
+set_input_delay {*}$axi -max 10.0 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set_input_delay {*}$axi -min 0.0 [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set_output_delay {*}$axi -max 10.0 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_output_delay {*}$axi -min 0.0 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+
+# resets
+# test_mode routes rst_n and aresetn around their synchronizers. The tester
+# changes them only while the clocks are stopped, so they keep the
+# functional bound and no hold check.
+set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
+set_false_path -hold -from [get_ports {rst_n aresetn}]
