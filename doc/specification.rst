@@ -13,8 +13,8 @@ The block is implemented flat in IHP SG13G2 with nine
 ``RM_IHPSG13_1P_256x32_c2_bm_bist`` single-port SRAM macros. The core clock
 ``clk`` runs at 140 MHz (7.142 ns). The AXI clock ``aclk`` runs at 70 MHz and
 is divided from ``clk`` at the chip top. Ports and registers are described in
-the interface description, which is the reference for verification together
-with this document.
+the Interface document, which together with this one is the reference for
+verification.
 
 Frames
 ------
@@ -53,11 +53,11 @@ Frame control
    * - event
      - outcome
    * - frame start while ``CTRL.RUN`` is 1
-     - a new frame is accepted; a frame that has had fewer than 32 valid
-       cycles is aborted first
+     - a frame that has had fewer than 32 valid cycles is aborted first,
+       then the new frame is accepted
    * - frame start while ``CTRL.RUN`` is 0
-     - not a start; with a frame in progress the cycle is an ordinary valid
-       cycle of that frame
+     - not a start, and with a frame in progress the cycle is an ordinary
+       valid cycle of that frame
    * - valid cycle after the 32nd of a frame, or with no frame in progress
      - ignored
    * - ``CTRL.RUN`` is 0 and the frame in progress has had no valid cycle for
@@ -104,14 +104,13 @@ phase bins.
      - unsigned half width of the time window
    * - 31
      - spare
-     - read back over AXI; no function in revision A
+     - read back over AXI, with no function in revision A
 
 For a crystal with energy E and time T, the corrected time is the signed
 difference ``t = T - offset`` (range -1023 to 1023). The calibrated energy is
-
-* ``e = (E * gain) >> 10`` (bits 25:10 of the product, 16 bits, which cannot
-  overflow) when ``|t| <= window``, and 0 otherwise;
-* then 0 when ``e < CRYSTAL_THR``.
+``e = (E * gain) >> 10`` (bits 25:10 of the product, 16 bits, which cannot
+overflow) when ``|t| <= window``, and 0 otherwise. It is then set to 0 when
+``e < CRYSTAL_THR``.
 
 In revision B a set spare bit forces ``e`` to 0 ahead of the threshold (the
 dead-crystal mask).
@@ -128,16 +127,16 @@ and column 0, nor between frames.
 
 A crystal is a seed when all of the following hold:
 
-* ``e(r, c) > 0`` and ``e(r, c) >= SEED_THR``;
-* it is strictly greater than each earlier neighbour in raster order,
-  (r-1, c-1), (r-1, c), (r-1, c+1) and (r, c-1);
-* it is greater than or equal to each later neighbour, (r, c+1), (r+1, c-1),
-  (r+1, c) and (r+1, c+1).
+* ``e(r, c) > 0`` and ``e(r, c) >= SEED_THR``
+* it is strictly greater than each earlier neighbour in raster order
+  (r-1, c-1), (r-1, c), (r-1, c+1) and (r, c-1)
+* it is greater than or equal to each later neighbour (r, c+1), (r+1, c-1),
+  (r+1, c) and (r+1, c+1)
 
-This tie-break makes two adjacent crystals (diagonals included) never both
-seeds, so a row holds at most 8 seeds, two adjacent rows at most 8 and a frame
-at most 64. The cluster sum is the sum of the nine energies of the 3 x 3
-window centred on the seed (20 bits, at most 589,644).
+With this tie-break two adjacent crystals (diagonals included) are never both
+seeds. A row therefore holds at most 8 seeds, two adjacent rows at most 8 and
+a frame at most 64. The cluster sum is the sum of the nine energies of the
+3 x 3 window centred on the seed (20 bits, at most 589,644).
 
 Classification
 --------------
@@ -167,9 +166,9 @@ Bank 8 holds the background response. The word for a cluster is at address
 The record energy is ``R = min(S >> 6, 8191)`` for the cluster sum S. A
 cluster is background when ``enable`` is 1 and all three hold:
 
-* ``R < energy_limit``;
-* ``256 * e_seed >= ratio_min * S``;
-* ``t_seed >= time_min`` (signed).
+* ``R < energy_limit``
+* ``256 * e_seed >= ratio_min * S``
+* ``t_seed >= time_min`` (signed)
 
 Records and sums
 ----------------
@@ -220,9 +219,10 @@ Seeds wait in a seed queue ahead of the classifiers, and records in a 16-entry
 record FIFO ahead of the link. Both hold the whole backlog of every legal
 stream of complete frames, so no cluster of such a stream is ever dropped. A
 stream of short (aborted) frames can fill either one. A cluster that finds the
-seed queue or the record FIFO full is dropped: its record is not sent, its sum
-is not added, ``DROP_COUNT`` counts it and its frame's sum carries the drop
-flag. A drop never disturbs records already queued.
+seed queue or the record FIFO full is dropped. Its record is not sent, its
+cluster sum is not added to the frame sum, ``DROP_COUNT`` counts it and its
+frame's sum carries the drop flag. A drop never disturbs records already
+queued.
 
 The seed queue holds whole rows. A row with seeds joins it only while no
 earlier frame's end is still waiting there, otherwise its seeds are dropped.
@@ -248,9 +248,9 @@ is not in use as soon as no frame in flight uses that copy, and every frame
 that starts after the load uses it. Until then new frames keep the current
 copy. A frame is in flight from its start until its sum has left. The copies
 are therefore never changed for a frame that uses them, and every frame is
-judged with exactly one set of settings. With complete frames back to back, a write
-whose response arrives before a frame start takes effect at that frame start
-or at the next one.
+judged with exactly one set of settings. With complete frames back to back, a
+write whose response arrives before a frame start takes effect at that frame
+start or at the next one.
 
 Classification capacity
 -----------------------
@@ -258,7 +258,7 @@ Classification capacity
 The classifiers share one background word a cycle, so they take the seeds of
 one row together. With N units a row of a seeds takes ``ceil(a/N)`` cycles.
 The worst legal frame takes the cycles below, found by an exhaustive search
-over every legal seed pattern of 16 rows (the generator is in ``model/``).
+over every legal seed pattern of 16 rows (``model/seed_bound.py``).
 
 .. list-table::
    :header-rows: 1
@@ -277,8 +277,9 @@ over every legal seed pattern of 16 rows (the generator is in ``model/``).
      - rows of 5 and 3 seeds alternating
 
 A frame arrives every 32 cycles, so N = 2 cannot keep up, and N = 3 keeps up
-with no margin. The trial synthesis of the whole design gave the counts below
-(Yosys and ABC, before scan, buffers and ties left out).
+with no margin. The trial synthesis of the whole design (``make cell-counts``,
+Yosys and ABC, before scan insertion, buffers and tie cells left out) gave the
+counts below.
 
 .. list-table::
    :header-rows: 1
@@ -398,12 +399,14 @@ state on ``aclk``. Registers and memories are on ``clk``. Requests and
 acknowledges cross by toggle handshakes, timed as synchronous paths.
 
 ``rst_n`` resets the core and ``aresetn`` the AXI slave. Each reset pin feeds
-only a two-flop synchronizer in each clock domain, and every internal reset is
-asserted and released by clocked flops. Before either end of a handshake is
-cleared, the receiving end is blocked, so a reset of one domain alone never
-makes a stray or phantom transfer in the other. ``test_mode`` bypasses the
-reset synchronizers. The effect of each reset alone and the minimum lengths
-are in the interface description.
+only a two-flop synchronizer in its own clock domain, and every internal reset
+is asserted and released by clocked flops. The other domain learns of the
+reset through the link reset that the two ends of the handshake exchange.
+Before either end of a handshake is cleared, the receiving end is blocked, so
+a reset of one domain alone never makes a stray or phantom transfer in the
+other. ``test_mode`` bypasses the reset synchronizers. The effect of each
+reset alone and the minimum lengths are given in the Interface document
+(Resets).
 
 Clock gating and power
 ----------------------
@@ -422,6 +425,476 @@ Test
 The block has full scan in 8 chains of about equal length, stitched by
 placement, with scan flops ``sg13g2_sdfrbpq_1`` and a lockup latch where a
 chain changes between the ``clk`` and ``aclk`` trees. No chain ends on the
-first stage of a synchronizer. ``scan_en`` selects shift, ``test_mode`` holds
-test conditions (reset synchronizers bypassed). Shift runs at 25 MHz on both
-clocks.
+first stage of a synchronizer. ``scan_en`` selects shift and opens every
+clock gate. ``test_mode`` bypasses the reset synchronizers. Shift runs at
+25 MHz on both clocks, in phase.
+
+Floorplan
+---------
+
+The die is 1886.88 x 1247.40 um. The core runs from (4.80, 7.56) to
+(1882.08, 1239.84) um, so it is 1877.28 um wide and 1232.28 um high, an
+aspect ratio of 1.52. Its corner lies on the cell grid (sites of 0.48 x
+3.78 um), and the margins hold the pins on the die edge.
+
+The width comes from the macro rows. The north and south core edges each
+carry four strips of 416.64 um, in two pairs.
+
+.. list-table:: Core width
+   :header-rows: 1
+
+   * - part
+     - width (um)
+   * - four strips
+     - 1666.56
+   * - two gaps inside a pair, 5.28 um each
+     - 10.56
+   * - centre gap between the pairs
+     - 200.16
+   * - core
+     - 1877.28
+
+The gap inside a pair is the flow's 5.0 um rounded up to the site grid. The
+centre gap must be at least 200 um, because it holds the 121 north pins, the
+clock trunks and the AXI logic.
+
+The height comes from 50% utilization, which counts the standard cells after
+scan insertion and the macros over the core. The outline was fixed with
+716,200 um2 of cells and 445,400 um2 of macros (nine of 416.64 x 118.78 um).
+At 50% these need 2.32 mm2, which is 1237.5 um at this width, and the core is
+rounded down to 326 rows (1232.28 um, 50.2%). The floorplan database of commit
+0ca424e holds 1,149,926 um2 of cells and macros (50%), and its trial placement
+holds 1,197,275 um2 (52%) after buffering and resizing, as reported by
+``report_design_area``. The outline is fixed at RTL freeze from the frozen
+netlist's area. If that area would move the aspect ratio far from 1.5, the
+strips are rearranged (three on each of the north and south edges and two on
+the west edge) rather than the utilization changed.
+
+Macros
+~~~~~~
+
+.. list-table:: Bank placement
+   :header-rows: 1
+
+   * - bank
+     - contents
+     - lower-left corner (um)
+     - orientation
+     - pins face
+   * - 0
+     - lane 0
+     - (4.80, 1120.98)
+     - R0
+     - south
+   * - 1
+     - lane 1
+     - (426.72, 1120.98)
+     - R0
+     - south
+   * - 2
+     - lane 2
+     - (1043.52, 1120.98)
+     - R0
+     - south
+   * - 3
+     - lane 3
+     - (1465.44, 1120.98)
+     - R0
+     - south
+   * - 4
+     - lane 4
+     - (1465.44, 7.56)
+     - MX
+     - north
+   * - 5
+     - lane 5
+     - (1043.52, 7.56)
+     - MX
+     - north
+   * - 6
+     - lane 6
+     - (426.72, 7.56)
+     - MX
+     - north
+   * - 7
+     - lane 7
+     - (4.80, 7.56)
+     - MX
+     - north
+   * - 8
+     - background table
+     - (1465.44, 564.06)
+     - MX
+     - north
+
+Banks 0 to 3 run west to east along the north core edge and banks 7 to 4
+along the south edge. Each is flush with its edge and has its pin edge facing
+the core, so no channel lies between a strip and the core edge and every pin
+edge opens onto a lane band. The order round the ring follows the window's
+neighbours. Lane 7 sits next to lane 0 on the west side, because column 7 and
+column 8 are neighbours across the half-row. Bank 8 is flush with the east
+core edge at mid-height and mirrored so that its pins face north. The macros
+take R0 or MX only, because their pins are on Metal2 along one long edge. The
+flow finds each bank by the lane index in its instance path
+(``flow/macros.tcl``).
+
+Every macro has a halo of 3.0 um at its ends and 3.78 um (one row) along its
+long edges, where the rows are cut. Soft placement blockages fill the 5.28 um
+gaps inside each pair, because a cell there could reach neither neighbour's
+pins.
+
+Regions
+~~~~~~~
+
+::
+
+                north: 121 pins on Metal2 in the centre gap
+   +------------+------------+----------+------------+------------+
+   | bank 0  R0 | bank 1  R0 |          | bank 2  R0 | bank 3  R0 |
+   +----pins----+----pins----+          +----pins----+----pins----+
+   | lane 0     | lane 1     |  clock   | lane 2     | lane 3     |
+ w |                            trunks,                classifiers |  e
+ e |  input     clustering      AXI     +----------pins-----------+  a
+ s |  registers core and                | bank 8  MX              |  s
+ t |            compaction              +-------------------------+  t
+   |                                        output FIFO, link regs |
+   | lane 7     | lane 6     |          | lane 5     | lane 4     |
+   +----pins----+----pins----+          +----pins----+----pins----+
+   | bank 7  MX | bank 6  MX |          | bank 5  MX | bank 4  MX |
+   +------------+------------+----------+------------+------------+
+                south: 18 scan pins on Metal2 in the centre gap
+
+Each strip's pin edge opens onto a lane band of about 100 um that holds the
+lane's calibration logic. During global placement the flops that capture a
+bank's ``A_DOUT`` are held in two rows in front of its pins
+(``flow/read_registers.tcl``), and the lane logic is placed around them. The
+lane bands keep about 15% free area beside the read registers for the cells
+of revision B. The input registers sit at the west edge beside the crystal
+pins, the clustering core and compaction in the middle, the classifiers on
+bank 8's pin edge, and the output FIFO and link registers below bank 8 beside
+the link pins. The macro-free centre column between the pairs (x 843.36 to
+1043.52 um) carries the clock trunks and the AXI slave, registers and memory
+engine.
+
+Pins
+~~~~
+
+Each side's pins are spread evenly over one span, in the order given below
+(``flow/pins.tcl``). The north and south spans lie in the centre gap, 10 um in
+from the strips, and the west and east spans lie between the strips. Signal
+pins are on Metal2 and Metal3 only.
+
+.. list-table:: Pins by side
+   :header-rows: 1
+
+   * - side
+     - layer
+     - ports, in order
+     - pins
+     - pin centres (um)
+     - pitch (um)
+   * - north
+     - Metal2
+     - ``inj_*``, AXI write channels, ``clk``, ``aclk``, ``rst_n``,
+       ``aresetn``, AXI read channels, from west to east
+     - 121
+     - x 853.92 to 1032.96
+     - 1.49
+   * - south
+     - Metal2
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``, from west to
+       east
+     - 18
+     - x 858.24 to 1028.64
+     - 10.02
+   * - west
+     - Metal3
+     - ``xtal_data`` lanes 0 to 3 from the top, ``xtal_frame_start``,
+       ``xtal_valid``, lanes 4 to 7
+     - 194
+     - y 139.02 to 1108.38
+     - 5.02
+   * - east
+     - Metal3
+     - ``link_rec_valid``, ``link_rec0``, ``link_rec_frame0``, ``link_rec1``,
+       ``link_rec_frame1``, ``link_esum_valid``, ``link_esum``,
+       ``link_esum_flags``, ``link_frame``, from the bottom up
+     - 119
+     - y 138.18 to 552.72
+     - 3.51
+
+The pin centres are those of the placed database of commit 0ca424e. The east
+pins lie below bank 8, next to the output logic. The north pins are counted
+from the port list as follows.
+
+.. list-table:: North pins
+   :header-rows: 1
+
+   * - group
+     - ports
+     - pins
+   * - injection timing
+     - ``inj_phase[2:0]``, ``inj_turn[3:0]``
+     - 7
+   * - AXI write address
+     - ``s_axi_awaddr[13:0]``, ``s_axi_awvalid``, ``s_axi_awready``
+     - 16
+   * - AXI write data
+     - ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``,
+       ``s_axi_wready``
+     - 38
+   * - AXI write response
+     - ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``
+     - 4
+   * - clocks and resets
+     - ``clk``, ``aclk``, ``rst_n``, ``aresetn``
+     - 4
+   * - AXI read address
+     - ``s_axi_araddr[13:0]``, ``s_axi_arvalid``, ``s_axi_arready``
+     - 16
+   * - AXI read data
+     - ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid``,
+       ``s_axi_rready``
+     - 36
+   * - total
+     -
+     - 121
+
+The clocks and resets fall in the middle of the north span, with ``clk`` at
+x 950.88 um and ``aclk`` at x 952.32 um, about 8 um east of the die's centre
+line.
+
+Clock structure
+---------------
+
+``clk`` and ``aclk`` enter at the middle of the north edge and each has its
+own tree. A trunk runs from each pin down the centre column to the die centre,
+and the tree spreads from there to the regions. Insertion delay, from the
+clock pin to every register and macro clock pin at the slow corner, is at
+most 2.7 ns. The tree is planned for 2.4 ns.
+
+.. list-table:: Insertion delay budget, slow corner
+   :header-rows: 1
+
+   * - part
+     - budget (ns)
+   * - trunk from the pin to the die centre
+     - 0.70
+   * - region gate
+     - 0.35
+   * - two buffer levels
+     - 0.70
+   * - leaf gate
+     - 0.35
+   * - wire
+     - 0.30
+   * - total
+     - 2.40
+
+Every net, clock nets included, drives at most 8 loads. The ``clk`` tree has
+about 6,300 sinks, so it needs five levels of fan-out, and the two gate levels
+must be two of those five rather than added to them. The RTL holds 25 region
+gates (two for each lane, one for bank 8's read register, one for each
+classifier, and one each for compaction, the clustering core, the output and
+the AXI side). Synthesis adds 60 fine gates on register enables in the trial
+netlist of commit 0ca424e.
+
+The only clock gate cell is ``sg13g2_slgcp_1``, which takes 0.36 ns into
+39 fF but 0.72 ns into 120 fF at the slow corner. Each region gate is
+therefore cloned at the second-to-last buffer level, and every clone drives at
+most about 40 fF. The trunk is budgeted segment by segment from the routed RC.
+The leaf nets of each lane's read registers keep at most 7 loads, so that the
+lane's revision B flop can join one of them without a new leaf.
+
+The ``aclk`` tree serves the AXI slave (about 120 sinks) and is balanced
+against ``clk``, so that the handshakes between the two clocks, which are
+timed as synchronous paths, see only the skew between leaves.
+
+The trial tree on the first placed database missed the cap. The figures
+below come from ``make clock-report`` on commit 0ca424e, with parasitics
+estimated from placement.
+
+.. list-table:: Trial tree, slow corner
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - insertion delay (ns)
+     - skew (ns)
+     - regions and banks over 2.7 ns
+   * - ``clk``
+     - 6,320
+     - 2.453 to 3.195
+     - 0.742
+     - 21 of 26
+   * - ``aclk``
+     - 122
+     - 1.402 to 1.508
+     - 0.106
+     - 0 of 2
+
+The ``clk`` tree reached 3.2 ns, and the ``aclk`` tree arrived 0.9 to 1.8 ns
+ahead of it, so it was not balanced. The region gates were not yet cloned.
+The tree is being reworked, and this section will carry the figures of the
+final tree.
+
+Power grid
+----------
+
+The block has one supply (``VDD``, ``VSS``) and a grid on Metal1, Metal5 and
+TopMetal1. It has no ring and nothing on TopMetal2, which belongs to the chip.
+
+.. list-table:: Supply grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - use
+     - width (um)
+     - pitch
+   * - Metal1
+     - horizontal
+     - rails along the cell rows
+     - 0.44
+     - every row
+   * - Metal5
+     - horizontal
+     - straps over each macro
+     - 2.0
+     - each net every 20 um, VDD and VSS 10 um apart
+   * - TopMetal1
+     - vertical
+     - straps across the die, the block's supply pins
+     - 3.0
+     - each net every 75.6 um, VDD and VSS 37.8 um apart
+
+The macros' supply pins run upright on Metal4. ``VDD!`` and ``VDDARRAY!``
+connect to VDD and ``VSS!`` to VSS. The Metal5 straps pick them up and meet
+the TopMetal1 straps above, and the Metal1 rails connect to TopMetal1 by via
+stacks where they cross. There are 25 TopMetal1 straps of each net. The first,
+a VSS strap, is centred 13.6 um inside the west core edge (x 18.4 um), and the
+first VDD strap at x 56.2 um. Every strap runs the full height of the die, so
+that the chip can feed it wherever its own straps cross (``flow/pdn.tcl``,
+``flow/layout.mk``).
+
+The static drop is at most 3% of the supply on each rail. The chip's grid and
+the block's grid are in series, so their drops add and the 3% is shared
+between them. The block's part is the drop from its TopMetal1 pins to every
+cell and macro supply pin, which sign-off computes with the pins as the
+feeds. The chip's part is the drop from the pads to every point of those
+straps, which includes the drop along a strap between two of the chip's
+TopMetal2 crossings. The integration notes state the split.
+
+Timing budgets
+--------------
+
+Ports
+~~~~~
+
+Every port budget counts from the mean clock arrival at the block's
+registers, so the insertion delay does not enter it and only the spread of
+the port registers about the mean does. The budgets assume that the registers
+outside see the clock at the same time, and the insertion delay cap of 2.7 ns
+matches the clock of the deserializers' capture flops on the chip for that
+reason. Minimum input and output delays are 0, so every port is checked for
+hold at the fast corner against an outside path of no delay.
+
+.. list-table:: Port budgets, functional mode
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside (ns)
+     - left for the block (ns)
+   * - ``xtal_data``, ``xtal_valid``, ``xtal_frame_start``
+     - ``clk``
+     - input 3.6
+     - 3.34
+   * - ``inj_phase``, ``inj_turn``
+     - ``clk``
+     - input 2.9
+     - 4.04
+   * - ``s_axi_*`` inputs
+     - ``aclk``
+     - input 5.7
+     - 8.38
+   * - ``s_axi_*`` outputs
+     - ``aclk``
+     - output 5.7
+     - 8.38
+   * - ``link_*``
+     - ``clk``
+     - output 3.2
+     - 3.74
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - input and output 2.0
+     - 4.94
+
+The block's share is the period less the outside delay and the 0.2 ns setup
+uncertainty. For an input it covers the wire from the pin and the register's
+setup, and for an output the register's clock-to-output and the wire to the
+pin. The requirements give only the AXI input figure, and the same budget is
+held for the AXI outputs. The scan ports carry no functional traffic, and
+their functional budget only bounds the wiring. In shift mode every port but
+the resets has 10 ns of the 40 ns period outside the block.
+
+Bank read path
+~~~~~~~~~~~~~~
+
+The read word is captured by a register at the bank's pins (Memories), with
+the following budget at the slow corner.
+
+.. list-table:: Bank read budget, slow corner
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - ``clk`` period
+     - 7.142
+   * - setup uncertainty
+     - -0.20
+   * - clock to ``A_DOUT`` with the 5% late derate
+     - -5.62
+   * - wire from ``A_DOUT`` and the register's setup
+     - -0.25
+   * - skew between the bank and the register
+     - -0.10
+   * - slack
+     - 0.97
+
+The slack of about 1.0 ns leaves no room for a flop placed among its loads,
+which is why the read registers are held at the pins during placement.
+
+Bank input hold
+~~~~~~~~~~~~~~~
+
+The banks' input hold requirement is larger at the slow corner (Memories)
+than at the fast one, where it is 0.34 to 0.36 ns. With the 0.05 ns hold
+uncertainty and the 5% derates, the budget is 1.2 ns at the slow corner on
+every bank input. The delay that covers it is placed once, after the shared
+register set of the memory engine and after the input stage's crystal index,
+phase and enable registers, ahead of the fan-out to the banks. Hold is
+repaired at both corners.
+
+Long wires
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - length
+     - stage
+   * - input registers at the west edge to the lane 3 and lane 4 bands
+     - about 1.8 mm
+     - the whole of S1 to S2
+   * - lane bands to the clustering core
+     - about 1.2 mm
+     - S5 to S6
+   * - bank 8's read word to every classifier
+     - within the classifier region
+     - registered at bank 8's pins, then once in each unit
+
+The bank address of S2 travels the same 1.8 mm from the input stage to banks 3
+and 4, and it must also meet the banks' setup.

@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each looking for one kind of failure (ordinary
+operation, limits and errors, budgets). A second review of the plan added the
+cases DR-11 to DR-15. Each row gives the failing case, its severity, the fix
+that the specification carries, and the test or run that covers it. Bench runs
+are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - The last crystal is a neighbour of centres in rows 14 and 15. With
+       eight window units both rows leave the window at edge 11 and the sum
+       reaches the pins at edge 16, over the limit of 15.
+     - high
+     - Sixteen window units evaluate a whole row. Rows 14 and 15 leave one
+       cycle apart, row 15 against a zero row, and the sum is added in the
+       output register (13 edges).
+     - ``test=frame_end``, and ``FIGURE latency_cycles`` of
+       ``test=workload`` against the goal of 15
+   * - DR-2
+     - The turn bin, settings and frame number switch at the frame start
+       while rows 11 to 15 of the previous frame are still classified.
+     - high
+     - A frame context (number, turn bin, settings copy) travels with the
+       data, and the settings have two working copies.
+     - ``test=context``
+   * - DR-3
+     - A bank write accepted as soon as ``RUN`` reads 0 collides with the
+       last rows still reading bank 8.
+     - high
+     - A bank is accessed only while ``STATUS.IDLE`` is 1, which rises after
+       the last frame's sum. Any other bank access ends with SLVERR and no
+       change.
+     - ``test=handover``
+   * - DR-4
+     - A reset of one domain alone leaves the toggle handshake with a stray
+       acknowledge or a phantom request.
+     - high
+     - Both sides enter a link reset on either reset and clear their toggles
+       only once the other side is blocked. The readies stay low during
+       either reset, and the minimum reset lengths cover the handshake.
+     - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``, both
+       ``aclk`` phases
+   * - DR-5
+     - The region gate ``sg13g2_slgcp_1`` into about 120 fF takes 0.72 ns,
+       so the tree exceeds the 2.7 ns insertion cap.
+     - high
+     - Each region gate is cloned at the second-to-last buffer level, and
+       every clone drives at most about 40 fF. The trunk is budgeted by
+       segment.
+     - Trial clock tree on the placed database, and the insertion-delay
+       script on every layout
+   * - DR-6
+     - Bank 8 read every cycle costs 3.6 mW, most of the idle budget.
+     - medium
+     - Bank 8 is read only for a row with a seed candidate, and a lane bank
+       only for a non-zero crystal.
+     - Power runs on ``test=idle`` and ``test=workload``, macros reported
+       apart
+   * - DR-7
+     - SRAM input hold at the slow corner (0.85 to 1.0 ns) exceeds padding
+       sized for the fast corner.
+     - medium
+     - The hold budget is 1.2 ns at the slow corner. One register set drives
+       address, data and mask, with the delay ahead of the fan-out, and hold
+       is repaired at both corners.
+     - Slow- and fast-corner hold reports to every bank input after the clock
+       tree
+   * - DR-8
+     - Frame starts every second cycle overflow the 16-entry FIFO with no
+       full handling.
+     - medium
+     - An early frame start aborts the frame. A full seed queue or FIFO
+       drops the newest cluster, counts it and flags the sum.
+     - ``test=abort_drop``
+   * - DR-9
+     - Rows of 5 and 3 seeds alternating need 40 cycles a frame at N = 2.
+     - medium
+     - N is chosen from 3 to 6 (24 cycles at N = 4), and the drop path of
+       DR-8 covers the queue.
+     - The exhaustive search in ``model/seed_bound.py``, and
+       ``test=pattern53``
+   * - DR-10
+     - Four strips in a 1,810 um core leave 143 um for 121 north pins, the
+       trunk and the AXI logic.
+     - medium
+     - The width comes from the macro rows with a centre gap of at least
+       200 um, and the height from 50% utilization.
+     - Floorplan and pin placement held by the CI floorplan check
+   * - DR-11
+     - A core reset alone clears both ends of the handshake, so an accepted
+       AXI request never gets a response, and a W beat can still be taken
+       during the reset.
+     - high
+     - The AXI side keeps its accepted requests through a core reset and
+       answers them SLVERR. All three readies stay low during either reset.
+     - ``test=reset_core``
+   * - DR-12
+     - A one-bit frame tag assigns records of a complete frame to the wrong
+       frame after a short frame.
+     - medium
+     - Each record slot carries the full 8-bit frame number.
+     - ``test=abort_drop``, ``test=context``
+   * - DR-13
+     - A short frame lets a settings load overwrite the copy that a complete
+       frame is still using.
+     - medium
+     - The staging copy is loaded into the idle working copy only when no
+       frame in flight uses it.
+     - ``test=context``
+   * - DR-14
+     - With the stream stopped in mid-frame, clearing ``RUN`` never reaches
+       ``STATUS.IDLE``.
+     - medium
+     - With ``RUN`` cleared, a frame with no valid cycle for 64 cycles is
+       aborted.
+     - ``test=handover``
+   * - DR-15
+     - Asynchronous assertion of ``aresetn`` clears the request toggle at an
+       arbitrary time, so the core can execute a stale or partial request.
+     - high
+     - Internal resets are asserted by clocked flops, and the receiving side
+       is blocked before the sender's toggle and payload are cleared.
+     - ``test=reset_axi`` (no register changes to an unwritten value)

@@ -1,0 +1,178 @@
+Integration notes
+=================
+
+The block ``clf`` is the injection-background cluster classifier of the
+endcap trigger ASIC. It is a hard block in IHP SG13G2 with nine
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAM macros inside, clocked at 140 MHz by
+``clk`` and at 70 MHz by ``aclk``. The chip's top level places it, feeds its
+supply straps, delivers both clocks and both resets, and wires the crystal
+stream from the deserializers, the injection timing, the AXI4-Lite master and
+the global-trigger link to it. Its function and ports are defined in the
+specification and the Interface document.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - status
+   * - GDS
+     - routed layout with the SRAM layouts merged
+     - not built
+   * - LEF abstract
+     - outline, pins and obstructions
+     - not built
+   * - Liberty
+     - timing model at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+       fast (1.32 V, -40 C) corners
+     - not built
+   * - netlist
+     - final netlist with scan chains and clock tree
+     - not built (``make synth`` writes only the synthesized netlist, before
+       scan insertion)
+   * - SPEF
+     - extracted parasitics at each corner
+     - not built
+   * - SDC
+     - ``constraints/clf_func.sdc`` (functional) and
+       ``constraints/clf_shift.sdc`` (scan shift)
+     - committed
+
+The Makefile builds the design through placement and a trial clock tree
+(``make synth``, ``floorplan``, ``place``, ``cts``). Routing, the final
+database and the targets that write the views above do not exist yet. The
+committed constraints read the sign-off helper ``/opt/signoff/sdc.tcl`` for
+the mean clock arrival, so the SDC handed over must be written out from a
+timing session with those references resolved. The SRAM has no -40 C view,
+and its -55 C view stands in at the fast corner.
+
+Outline and pins
+----------------
+
+The die is 1886.88 x 1247.40 um. Signal pins lie on the die edge: the AXI
+port, the injection timing, the clocks and the resets on the north edge
+(Metal2), the scan ports on the south edge (Metal2), the crystal stream on
+the west edge (Metal3) and the link on the east edge (Metal3). The counts,
+spans and order are given in the specification (Floorplan, pins). Signals are
+routed on Metal2 to Metal5 only. Above them the block draws only its
+TopMetal1 supply straps and nothing on TopMetal2.
+
+Supply
+------
+
+The block's supply pins are its TopMetal1 straps, 25 for VDD and 25 for VSS.
+They are vertical, 3.0 um wide and run the full height of the die. VDD and VSS
+alternate every 37.8 um, so each net repeats every 75.6 um. The first strap
+(VSS) is centred at x 18.4 um and the first VDD strap at x 56.2 um. The
+macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are connected inside the block.
+
+The chip feeds the straps from its own TopMetal2 straps, which run
+horizontally across the block and connect by TopVia2 where they cross a
+strap of the same net. The block has no ring and no TopMetal2, so the whole
+TopMetal2 layer over the block belongs to the chip. The kit's TM2.bR rule
+applies to the chip's straps there. Two TopMetal2 lines that run side by side
+for more than 50 um, one of them wider than 5 um, must be at least 5 um
+apart. ``scripts/tm2_spacing.py`` measures the rule on a GDS.
+
+The static drop is at most 3% of the supply on each rail, from the pads to
+any cell. The block's drop and the chip's drop add, so the 3% is split as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - from
+     - to
+     - share
+   * - block
+     - its TopMetal1 pins
+     - every cell and macro supply pin
+     - the block's signed-off drop
+   * - chip
+     - the pads
+     - every point of the block's TopMetal1 straps
+     - 3% less the block's drop
+
+The chip's part includes the drop along each TopMetal1 strap between two
+TopMetal2 crossings, because the block is analysed with its straps fed over
+their whole length. The block's drop has not been measured yet, because no
+routed grid exists.
+
+Clocks
+------
+
+``clk`` (140 MHz, 7.142 ns) and ``aclk`` (70 MHz, 14.284 ns) enter at the
+middle of the north edge. ``aclk`` is divided from ``clk`` at the chip top,
+and its rising edges must coincide with every other rising edge of ``clk``
+at the block's pins. Which ``clk`` edge that is does not matter. The block's
+constraints define ``aclk`` on its own port with that phase, and the chip's
+constraints must give the ``aclk`` port the divided clock, or its phase, at
+the block boundary. Skew between the two pins comes out of the margin of the
+paths between the two clocks, which are timed as synchronous paths, so the
+chip's own timing must cover it.
+
+Insertion delay from either clock pin to the registers is at most 2.7 ns at
+the slow corner, to match the deserializers' capture flops. The ``aclk`` tree
+is balanced against the ``clk`` tree. The trial tree reached 3.2 ns, and the
+final figures are given in the specification (Clock structure) once the tree
+is built.
+
+During scan shift both pins must carry the same 25 MHz clock in phase, so
+the divider on the chip must be bypassed in shift.
+
+Resets
+------
+
+``rst_n`` (core) and ``aresetn`` (AXI side) are active low and may be
+asserted and released at any time, without regard to either clock. Each pin
+feeds only a two-flop synchronizer in its own clock domain, and the reset
+acts inside only after that synchronizer, so both clocks must run while
+either reset is asserted. Each must stay low for at least its minimum time,
+given in the Interface document (Resets). The wire from each reset pin to its
+synchronizer is bounded to one ``clk`` period inside the block, and the pins
+carry no hold check. In test mode both resets bypass their synchronizers and
+must change only while the clocks are stopped.
+
+Port timing
+-----------
+
+The ports are timed with the budgets of the specification (Timing budgets),
+counted from the mean clock arrival at the block's registers and with minimum
+delays of 0. The chip must deliver every input and take every output within
+the outside share of those budgets. Every output is driven directly by a
+register. The block is timed with inputs driven by ``sg13g2_buf_4`` and with
+output loads of 10 fF (20 fF on ``link_*``), and the chip must not drive a
+port more weakly or load it more heavily.
+
+Scan
+----
+
+The block has full scan in 8 chains, from ``scan_in[7:0]`` to
+``scan_out[7:0]`` on the south edge. In the trial placement of commit 0ca424e
+each chain holds 804 flops, and chain 7 passes from the ``clk`` tree to the
+``aclk`` tree through the one lockup latch. ``scan_en`` selects shift and opens
+every clock gate, and ``test_mode`` makes the resets bypass their
+synchronizers. Shift runs at 25 MHz (40 ns) on both clocks in phase, with
+10 ns of each period outside the block on every scan and functional port.
+Each ``scan_out`` bit is gated by ``scan_en``, so it is 0 outside shift. In
+functional operation ``scan_en`` and ``test_mode`` must be held low.
+
+Revision B
+----------
+
+Revision B adds the dead-crystal mask to revision A. A set spare bit of a
+calibration word forces that crystal's calibrated energy to zero (see the
+specification, Calibration). It waits for the detector group's approval of
+the masking policy, so both revisions are delivered, each with its own set of
+views. The clock tree, the macros and the pins are frozen, so both revisions
+share the outline, the pins, the supply straps and the LEF abstract, and the
+chip can take either. The netlist, Liberty, SPEF and GDS differ. Revision B
+adds one flop per lane, and the eight new flops join existing scan chains, so
+the chain lengths and the scan patterns differ between the revisions.
+
+Revision B is built as an ECO on the routed database of revision A, which
+does not exist yet. Neither the ECO nor its views are built.
