@@ -78,8 +78,8 @@ for more than 50 um, one of them wider than 5 um, must be at least 5 um
 apart. ``scripts/tm2_spacing.py`` measures the rule on a GDS.
 
 The static drop is at most 3% of the supply on each rail, from the pads to
-any cell. The block's drop and the chip's drop add, so the 3% is split as
-follows.
+any cell. The block's drop and the chip's drop add, so the 3% is split
+evenly.
 
 .. list-table::
    :header-rows: 1
@@ -89,18 +89,23 @@ follows.
      - to
      - share
    * - block
-     - its TopMetal1 pins
+     - the crossings of the chip's TopMetal2 straps with the block's
+       TopMetal1 straps
      - every cell and macro supply pin
-     - the block's signed-off drop
+     - 1.5%
    * - chip
      - the pads
-     - every point of the block's TopMetal1 straps
-     - 3% less the block's drop
+     - those crossings
+     - 1.5%
 
-The chip's part includes the drop along each TopMetal1 strap between two
-TopMetal2 crossings, because the block is analysed with its straps fed over
-their whole length. The block's drop has not been measured yet, because no
-routed grid exists.
+The block is analysed with its feeds at the crossings only, so the drop along
+each TopMetal1 strap between two crossings is the block's. The analysis takes
+the chip's TopMetal2 straps as horizontal, VSS centred at y 18.4 um and VDD at
+y 56.2 um, each net every 75.6 um, the same pitch and phase as the block's
+straps. A chip grid with a coarser pitch must allow for the longer stretches
+of TopMetal1 between crossings. ``scripts/power_sources.py`` writes these
+feed points for sign-off. The block's drop has not been measured yet,
+because no routed grid exists.
 
 Clocks
 ------

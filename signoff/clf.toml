@@ -1,6 +1,7 @@
-include = "signoff/clf.limits.toml"
+include = ["signoff/clf.limits.toml", "signoff/clf_sources.toml"]
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
+
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/clf/base/1_2_yosys.v"
@@ -64,3 +65,9 @@ scheme = "other"
 from = ["rst_n", "aresetn"]
 modes = ["shift"]
 reason = "test_mode routes both resets around their synchronizers; the tester changes them only with the clocks stopped"
+
+# The block takes half of the 3% static drop; the chip grid above it takes
+# the other half (integration notes, supply).
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
