@@ -17,12 +17,12 @@
     "plusargs": [
       "+test=workload",
       "+test=idle +aclk_phase=1",
-      "+test=frame_end",
       "+test=context +aclk_phase=1",
       "+test=bank",
+      "+test=reset_core +aclk_phase=0",
       "+test=reset_core +aclk_phase=1",
-      "+test=reset_axi",
-      "+test=reset_both +aclk_phase=1",
+      "+test=reset_axi +aclk_phase=0",
+      "+test=reset_axi +aclk_phase=1",
       "+test=abort +aclk_phase=1",
       "+test=pattern",
       "+test=edges +aclk_phase=1",

@@ -25,8 +25,9 @@ are named by their plusargs.
      - Sixteen window units evaluate a whole row. Rows 14 and 15 leave one
        cycle apart, row 15 against a zero row, and the sum is added in the
        output register (13 edges).
-     - ``test=frame_end``, and ``FIGURE latency_cycles`` of
-       ``test=workload`` against the goal of 15
+     - ``test=pattern`` (seeds at (14,7) and (15,15) with a back-to-back
+       frame), and ``FIGURE latency_cycles`` of ``test=workload`` against
+       the goal of 15
    * - DR-2
      - The turn bin, settings and frame number switch at the frame start
        while rows 11 to 15 of the previous frame are still classified.
@@ -49,8 +50,8 @@ are named by their plusargs.
      - Both sides enter a link reset on either reset and clear their toggles
        only once the other side is blocked. The readies stay low during
        either reset, and the minimum reset lengths cover the handshake.
-     - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``, both
-       ``aclk`` phases
+     - ``test=reset_core`` and ``test=reset_axi``, each at both ``aclk``
+       phases and each with a sweep of both resets together
    * - DR-5
      - The region gate ``sg13g2_slgcp_1`` into about 120 fF takes 0.72 ns,
        so the tree exceeds the 2.7 ns insertion cap.

@@ -143,12 +143,21 @@ module clf_tb;
   longint rst_fall_cycle = 0;
   longint rst_rise_cycle = 0;
   longint arst_fall_cycle = 0;
-  int rst_low_aclk = 0;
-  int arst_low_aclk = 0;
-  bit release_open = 1'b0;
+  bit release_open = 1'b1;
   longint release_acycle = 0;
+
+  // aclk edges, and the count at each reset pin change
+  longint aclk_edges = 0;
+  longint rst_fall_edge = 0;
+  longint rst_rise_edge = 0;
+  longint arst_fall_edge = 0;
+  longint arst_rise_edge = 0;
+  longint release_edge = 0;
+  bit release_check = 1'b0;
   bit [2:0] ready_seen = '0;
-  longint ready_release_acycle = 0;
+  longint ready_rise_max = 0;
+
+  always @(posedge aclk) aclk_edges++;
 
   // crystal stream
 
@@ -179,7 +188,9 @@ module clf_tb;
     longint w_cycle;
     longint done_cycle;
     longint done_acycle;
+    longint done_edge;
     longint valid_cycle;
+    longint valid_edge;
     longint response_cycle;
     logic [1:0] resp;
     logic [31:0] rdata;
@@ -202,7 +213,9 @@ module clf_tb;
       w_cycle = 0;
       done_cycle = 0;
       done_acycle = 0;
+      done_edge = 0;
       valid_cycle = 0;
+      valid_edge = 0;
       response_cycle = 0;
       resp = '0;
       rdata = '0;
@@ -241,6 +254,13 @@ module clf_tb;
     bit axi_reset_request = 1;
     longint rst_rise_cycle = 0;
     longint fall_cycle = 0;
+    axi_transfer read_after;
+    axi_transfer write_after;
+    logic [13:0] after_read_address;
+    logic [13:0] after_write_address;
+    logic [31:0] after_write_data;
+    int first_reads = 0;
+    int first_writes = 0;
 
     // stimulus
     logic [31:0] prng = 32'h2545_F491;
@@ -483,8 +503,13 @@ module clf_tb;
       return low + below(high - low + 1);
     endfunction
 
-    task automatic pulse_resets(bit core, bit axi, int core_cycles, int axi_cycles);
+    // resets held for the given clk cycles; with access set, a read and a
+    // write are posted so that their valid rises in the first aclk cycle
+    // after the last pin rises
+    task automatic pulse_resets(bit core, bit axi, int core_cycles, int axi_cycles, bit access = 0);
       int elapsed = 0;
+      read_after = null;
+      write_after = null;
       if (core) core_reset_request = 1;
       if (axi) axi_reset_request = 1;
       while (core_reset_request || axi_reset_request) begin
@@ -492,6 +517,10 @@ module clf_tb;
         elapsed++;
         if (elapsed >= core_cycles) core_reset_request = 0;
         if (elapsed >= axi_cycles) axi_reset_request = 0;
+      end
+      if (access) begin
+        read_after = post_read(after_read_address);
+        write_after = post_write(after_write_address, after_write_data);
       end
       @(tick);
     endtask
@@ -705,8 +734,8 @@ module clf_tb;
       $display("FIGURE stream_end_ns %0d", stream_end_ns);
     endtask
 
-    // 3: seeds next to the last crystal, then a frame back to back
-    task automatic run_frame_end();
+    // seeds next to the last crystal, then a frame back to back
+    task automatic frame_end_case();
       fill_calibration(12'h3C0, 12'h440);
       fill_background(0, 400);
       need_turn(3);
@@ -769,7 +798,7 @@ module clf_tb;
       put_inside(7, 12, 640, phase);
     endfunction
 
-    // 4: frame context and settings copies
+    // 3: frame context and settings copies
     task automatic run_context();
       axi_transfer first;
       axi_transfer second;
@@ -911,7 +940,7 @@ module clf_tb;
       end
     endtask
 
-    // 5: bank hand-over after RUN is cleared
+    // 4: bank hand-over after RUN is cleared
     task automatic run_bank();
       axi_transfer clear;
       clf_frame last_frame;
@@ -1013,73 +1042,96 @@ module clf_tb;
       end
     endfunction
 
-    task automatic reset_point(bit core, bit axi, bit read_transfer, int offset, ref logic [15:0] seed_value);
+    // one reset in the course of a transfer to SEED_THR; a negative lag
+    // holds back AW, a positive one W, and a read holds its response for
+    // three cycles before taking it
+    task automatic reset_point(bit core, bit axi, bit read_transfer, int lag, int offset,
+                               ref logic [15:0] seed_value);
       axi_transfer transfer;
-      axi_transfer after;
       logic [15:0] old_value = seed_value;
-      logic [15:0] new_value = 16'(16'h0100 + offset * 5 + (read_transfer ? 3 : 0) + (core ? 1 : 0));
-      logic [15:0] base;
-      logic [31:0] ctrl_value;
-      logic [31:0] crystal_value;
+      logic [15:0] new_value = 16'(16'h0100 + offset * 5 + (lag + 8) * 128 + (read_transfer ? 3 : 0) +
+                                   (core ? 1 : 0));
+      logic [15:0] final_value;
+      logic [15:0] seen_value;
+      bit either = 0;
+      bit taken_after;
+      logic [31:0] value;
       logic [1:0] resp;
-      longint fall;
-      bit written;
-      bit exact;
+      string where = $sformatf("%s%s, lag %0d, offset %0d", core ? "rst_n" : "",
+                               axi ? (core ? " and aresetn" : "aresetn") : "", lag, offset);
 
       wait_aclk_drive();
-      transfer = read_transfer ? post_read(SEED_THR) : post_write(SEED_THR, 32'(new_value));
+      if (read_transfer) transfer = post_read(SEED_THR, 0, 3);
+      else transfer = post_write(SEED_THR, 32'(new_value), 4'hF, lag < 0 ? -lag : 0, lag > 0 ? lag : 0);
       wait_aclk_drive();
       cycles(offset);
-      pulse_resets(core, axi, 4, 8);
-      fall = fall_cycle;
-      after = post_read(SEED_THR);
-      wait_transfer(after);
-      if (transfer.state < 2) wait_transfer(transfer);
+      after_read_address = SEED_THR;
+      after_write_address = CRYSTAL_THR;
+      after_write_data = 32'h0155;
+      pulse_resets(core, axi, 4, 8, 1);
+      if (!axi) wait_transfer(transfer);
+      wait_transfer(read_after);
+      wait_transfer(write_after);
+      count_first_accesses();
+      taken_after = transfer.done_edge > (axi ? arst_rise_edge : rst_rise_edge);
 
-      // the transfer caught by the reset
-      if (!axi) begin
+      // the response to the transfer caught by rst_n
+      if (core && !axi) begin
         if (transfer.state != 2)
-          miss($sformatf("offset %0d: no response to a transfer caught by rst_n", offset));
-        else if (transfer.response_cycle < fall || transfer.done_cycle > rst_rise_cycle + 2 * RESET_GRACE) begin
+          miss($sformatf("%s: no response to the transfer caught by the reset", where));
+        else if (transfer.valid_edge <= rst_fall_edge || taken_after) begin
           if (transfer.resp != OKAY)
-            miss($sformatf("offset %0d: transfer outside rst_n answered %0d", offset, transfer.resp));
-        end else if (transfer.valid_cycle > fall + 2 * RESET_GRACE + 2 && transfer.resp != SLVERR)
-          miss($sformatf("offset %0d: transfer caught by rst_n answered %0d, expected SLVERR", offset,
-                         transfer.resp));
-        if (read_transfer && transfer.state == 2 && transfer.resp == OKAY && transfer.rdata != 0 &&
-            transfer.rdata != 32'(old_value))
-          miss($sformatf("offset %0d: read caught by rst_n returned %h", offset, transfer.rdata));
+            miss($sformatf("%s: transfer outside the reset answered %0d", where, transfer.resp));
+        end else if (transfer.valid_edge > rst_fall_edge + 2 && transfer.resp != SLVERR)
+          miss($sformatf("%s: response %0d aclk edges after rst_n fell is %0d, expected SLVERR", where,
+                         transfer.valid_edge - rst_fall_edge, transfer.resp));
+        if (read_transfer && transfer.state == 2 && transfer.resp == OKAY &&
+            transfer.rdata != 32'(taken_after ? 16'h0 : old_value))
+          miss($sformatf("%s: read caught by the reset returned %h", where, transfer.rdata));
       end
 
-      // the register holds only values that were written
-      base = core ? 16'h0 : old_value;
-      written = !read_transfer && transfer.done_cycle != 0;
-      exact = 0;
-      if (written && core && !axi && transfer.state == 2 && transfer.done_cycle > rst_rise_cycle + 2 * RESET_GRACE)
-        exact = 1;
-      if (written && !core && transfer.state == 2 && transfer.resp == OKAY) exact = 1;
-      if (after.resp != OKAY)
-        miss($sformatf("offset %0d: first access after the reset answered %0d", offset, after.resp));
-      else if (exact ? after.rdata != 32'(new_value) : !(after.rdata == 32'(base) || (written && after.rdata == 32'(new_value))))
-        miss($sformatf("offset %0d: SEED_THR %h after the reset, expected %h%s", offset, after.rdata,
-                       exact ? new_value : base, written && !exact ? $sformatf(" or %h", new_value) : ""));
-      seed_value = after.rdata[15:0];
-      seed_thr_shadow = seed_value;
-
-      read_register(CTRL, ctrl_value, resp);
-      if (ctrl_value != (core ? 32'h0 : 32'h1))
-        miss($sformatf("offset %0d: CTRL %h after the reset", offset, ctrl_value));
-      read_register(CRYSTAL_THR, crystal_value, resp);
-      if (crystal_value != 32'(crystal_thr_shadow))
-        miss($sformatf("offset %0d: CRYSTAL_THR %h after the reset, expected %h", offset, crystal_value,
-                       crystal_thr_shadow));
-      if (core) begin
-        write_expect(CRYSTAL_THR, 32'h0155);
-        set_run(1);
+      // the register keeps only what the reset rules allow
+      if (read_transfer) final_value = core ? 16'h0 : old_value;
+      else if (core && !axi) final_value = taken_after ? new_value : 16'h0;
+      else if (core) final_value = 16'h0;
+      else if (transfer.state == 2 && transfer.resp == OKAY) final_value = new_value;
+      else if (transfer.done_edge == 0) final_value = old_value;
+      else begin
+        final_value = old_value;
+        either = 1;
       end
+      seen_value = final_value;
+      if (core && !axi && !read_transfer && taken_after && read_after.done_cycle < transfer.done_cycle)
+        seen_value = 16'h0;
+      if (read_after.resp != OKAY)
+        miss($sformatf("%s: first read after the reset answered %0d", where, read_after.resp));
+      else if (either ? !(read_after.rdata == 32'(old_value) || read_after.rdata == 32'(new_value))
+                      : read_after.rdata != 32'(seen_value))
+        miss($sformatf("%s: SEED_THR %h after the reset, expected %h%s", where, read_after.rdata, seen_value,
+                       either ? $sformatf(" or %h", new_value) : ""));
+      if (write_after.resp != OKAY)
+        miss($sformatf("%s: first write after the reset answered %0d", where, write_after.resp));
+      if (either) final_value = read_after.rdata[15:0];
+      if (seen_value != final_value) read_expect(SEED_THR, 32'(final_value), OKAY, {where, " SEED_THR"});
+      seed_value = final_value;
+      seed_thr_shadow = final_value;
+
+      read_register(CTRL, value, resp);
+      if (value != (core ? 32'h0 : 32'h1))
+        miss($sformatf("%s: CTRL %h after the reset", where, value));
+      read_register(CRYSTAL_THR, value, resp);
+      if (value != 32'h0155)
+        miss($sformatf("%s: CRYSTAL_THR %h after the first write, expected 0155", where, value));
+      if (core) set_run(1);
     endtask
 
-    task automatic reset_sweep(bit core, bit axi, bit read_transfer);
+    // first accesses after a reset whose valid rose in the first aclk cycle
+    function automatic void count_first_accesses();
+      if (read_after.start_acycle == release_acycle + 1) first_reads++;
+      if (write_after.start_acycle == release_acycle + 1) first_writes++;
+    endfunction
+
+    task automatic reset_sweep(bit core, bit axi, bit read_transfer, int lag = 0);
       axi_transfer probe;
       logic [15:0] seed_value;
       int length;
@@ -1088,14 +1140,15 @@ module clf_tb;
       read_register(SEED_THR, data, resp);
       seed_value = data[15:0];
       wait_aclk_drive();
-      probe = read_transfer ? post_read(SEED_THR) : post_write(SEED_THR, 32'h0180);
+      if (read_transfer) probe = post_read(SEED_THR, 0, 3);
+      else probe = post_write(SEED_THR, 32'h0180, 4'hF, lag < 0 ? -lag : 0, lag > 0 ? lag : 0);
       wait_transfer(probe);
       if (!read_transfer) seed_value = 16'h0180;
       length = int'(probe.response_cycle - probe.post_cycle) + 2;
-      for (int offset = 0; offset <= length; offset++) reset_point(core, axi, read_transfer, offset, seed_value);
+      for (int offset = 0; offset <= length; offset++)
+        reset_point(core, axi, read_transfer, lag, offset, seed_value);
     endtask
 
-    // 6 to 8: resets in mid-traffic
     // a reset in each cycle of a bank access, with the stream stopped
     task automatic bank_reset_sweep(bit core, bit axi, bit read_transfer);
       axi_transfer probe;
@@ -1109,27 +1162,64 @@ module clf_tb;
       length = int'(probe.response_cycle - probe.post_cycle) + 2;
       for (int offset = 0; offset <= length; offset++) begin
         axi_transfer transfer;
-        axi_transfer after;
         logic [31:0] old_value = model.bank[bank][address];
         logic [31:0] new_value = random32();
+        logic [31:0] final_value;
+        logic [31:0] seen_value;
+        bit either = 0;
+        bit taken_after;
+        string where = $sformatf("bank %0d word %0d, %s%s, offset %0d", bank, address, core ? "rst_n" : "",
+                                 axi ? (core ? " and aresetn" : "aresetn") : "", offset);
         wait_aclk_drive();
         transfer = read_transfer ? post_read(location) : post_write(location, new_value);
         wait_aclk_drive();
         cycles(offset);
-        pulse_resets(core, axi, 4, 8);
-        after = post_read(location);
-        wait_transfer(after);
-        if (transfer.state < 2) wait_transfer(transfer);
-        if (!axi && transfer.state != 2)
-          miss($sformatf("offset %0d: no response to a bank access caught by rst_n", offset));
-        if (transfer.state == 2 && transfer.resp == OKAY && read_transfer && transfer.rdata != old_value)
-          miss($sformatf("offset %0d: bank read caught by a reset returned %h, expected %h", offset,
-                         transfer.rdata, old_value));
-        if (after.resp != OKAY || !(after.rdata == old_value || (!read_transfer && transfer.done_cycle != 0 &&
-                                                                  after.rdata == new_value)))
-          miss($sformatf("offset %0d: bank %0d word %0d reads %h response %0d after the reset, old %h, new %h",
-                         offset, bank, address, after.rdata, after.resp, old_value, new_value));
-        if (after.resp == OKAY) model.bank[bank][address] = after.rdata;
+        after_read_address = location;
+        after_write_address = location + 14'd4;
+        after_write_data = random32();
+        pulse_resets(core, axi, 4, 8, 1);
+        if (!axi) wait_transfer(transfer);
+        wait_transfer(read_after);
+        wait_transfer(write_after);
+        count_first_accesses();
+        taken_after = transfer.done_edge > (axi ? arst_rise_edge : rst_rise_edge);
+
+        if (core && !axi) begin
+          if (transfer.state != 2)
+            miss($sformatf("%s: no response to the bank access caught by the reset", where));
+          else if (transfer.valid_edge <= rst_fall_edge || taken_after) begin
+            if (transfer.resp != OKAY)
+              miss($sformatf("%s: bank access outside the reset answered %0d", where, transfer.resp));
+          end else if (transfer.valid_edge > rst_fall_edge + 2 && transfer.resp != SLVERR)
+            miss($sformatf("%s: response %0d aclk edges after rst_n fell is %0d, expected SLVERR", where,
+                           transfer.valid_edge - rst_fall_edge, transfer.resp));
+        end
+        if (read_transfer && transfer.state == 2 && transfer.resp == OKAY && transfer.rdata != old_value)
+          miss($sformatf("%s: bank read caught by the reset returned %h, expected %h", where, transfer.rdata,
+                         old_value));
+
+        // a bank write answered SLVERR may or may not have been done
+        if (read_transfer) final_value = old_value;
+        else if (transfer.state == 2 && transfer.resp == OKAY) final_value = new_value;
+        else if (transfer.done_edge == 0 && axi) final_value = old_value;
+        else begin
+          final_value = old_value;
+          either = 1;
+        end
+        seen_value = final_value;
+        if (core && !axi && !read_transfer && taken_after && read_after.done_cycle < transfer.done_cycle)
+          seen_value = old_value;
+        if (read_after.resp != OKAY)
+          miss($sformatf("%s: first read after the reset answered %0d", where, read_after.resp));
+        else if (either ? !(read_after.rdata == old_value || read_after.rdata == new_value)
+                        : read_after.rdata != seen_value)
+          miss($sformatf("%s: word reads %h after the reset, expected %h%s", where, read_after.rdata, seen_value,
+                         either ? $sformatf(" or %h", new_value) : ""));
+        if (write_after.resp != OKAY)
+          miss($sformatf("%s: first write after the reset answered %0d", where, write_after.resp));
+        if (either) final_value = read_after.rdata;
+        if (seen_value != final_value) read_expect(location, final_value, OKAY, {where, " word"});
+        model.bank[bank][address] = final_value;
       end
     endtask
 
@@ -1137,7 +1227,6 @@ module clf_tb;
     task automatic staggered_resets();
       for (int advance = -10; advance <= 12; advance++) begin
         axi_transfer transfer;
-        axi_transfer after;
         logic [31:0] value;
         logic [1:0] resp;
         int elapsed = 0;
@@ -1157,21 +1246,61 @@ module clf_tb;
         end
         core_reset_request = 0;
         axi_reset_request = 0;
+        read_after = post_read(SEED_THR);
+        write_after = post_write(CRYSTAL_THR, 32'h0155);
         @(tick);
-        after = post_read(SEED_THR);
-        wait_transfer(after);
-        if (after.resp != OKAY || !(after.rdata == 0 || after.rdata == 32'(written)))
-          miss($sformatf("resets %0d cycles apart: SEED_THR %h response %0d, expected 0 or %h", advance, after.rdata,
-                         after.resp, written));
-        seed_thr_shadow = after.rdata[15:0];
+        wait_transfer(read_after);
+        wait_transfer(write_after);
+        count_first_accesses();
+        if (read_after.resp != OKAY || !(read_after.rdata == 0 || read_after.rdata == 32'(written)))
+          miss($sformatf("resets %0d cycles apart: SEED_THR %h response %0d, expected 0 or %h", advance,
+                         read_after.rdata, read_after.resp, written));
+        if (write_after.resp != OKAY)
+          miss($sformatf("resets %0d cycles apart: first write answered %0d", advance, write_after.resp));
+        seed_thr_shadow = read_after.rdata[15:0];
         read_register(CTRL, value, resp);
         if (value != 0 || resp != OKAY) miss($sformatf("resets %0d cycles apart: CTRL %h", advance, value));
-        write_expect(CRYSTAL_THR, 32'h0155);
         set_run(1);
       end
     endtask
 
-    task automatic run_reset(bit core, bit axi);
+    // a second reset while the link recovers from the first one
+    task automatic reset_pairs(bit core);
+      for (int second = 0; second < 2; second++)
+        for (int gap = 0; gap <= 24; gap++) begin
+          bit second_core = second == 0 ? core : !core;
+          bit any_core = core || second_core;
+          logic [31:0] value;
+          logic [1:0] resp;
+          logic [15:0] seed_value;
+          string where = $sformatf("%s then %s, %0d cycles apart", core ? "rst_n" : "aresetn",
+                                   second_core ? "rst_n" : "aresetn", gap);
+          pulse_resets(core, !core, 4, 8);
+          cycles(gap);
+          after_read_address = SEED_THR;
+          after_write_address = CRYSTAL_THR;
+          after_write_data = 32'h0155;
+          seed_value = any_core ? 16'h0 : seed_thr_shadow;
+          pulse_resets(second_core, !second_core, 4, 8, 1);
+          wait_transfer(read_after);
+          wait_transfer(write_after);
+          count_first_accesses();
+          if (read_after.resp != OKAY || read_after.rdata != 32'(seed_value))
+            miss($sformatf("%s: SEED_THR %h response %0d, expected %h", where, read_after.rdata, read_after.resp,
+                           seed_value));
+          if (write_after.resp != OKAY)
+            miss($sformatf("%s: first write answered %0d", where, write_after.resp));
+          seed_thr_shadow = seed_value;
+          read_register(CTRL, value, resp);
+          if (value != (any_core ? 32'h0 : 32'h1)) miss($sformatf("%s: CTRL %h", where, value));
+          if (any_core) set_run(1);
+        end
+    endtask
+
+    // 5 to 8: resets in mid-traffic, one reset alone at its minimum length,
+    // then both together
+    task automatic run_reset(bit core);
+      bit axi = !core;
       fill_calibration(12'h400, 12'h500);
       fill_background(0, 1200);
       for (int turn = 0; turn < 16; turn++) need_turn(turn);
@@ -1183,13 +1312,17 @@ module clf_tb;
       set_run(1);
       feeding = 1;
       cycles(100);
+
+      // the reset alone on a write, a read and writes with one channel late
       reset_sweep(core, axi, 0);
       reset_sweep(core, axi, 1);
+      reset_sweep(core, axi, 0, 6);
+      reset_sweep(core, axi, 0, -6);
 
-      // the other two kinds on a write, at this aclk phase
-      if (!(core && !axi)) reset_sweep(1, 0, 0);
-      if (!(!core && axi)) reset_sweep(0, 1, 0);
-      if (!(core && axi)) reset_sweep(1, 1, 0);
+      // both together, and the other one alone on a write
+      reset_sweep(1, 1, 0);
+      reset_sweep(1, 1, 1);
+      reset_sweep(!core, !axi, 0);
 
       // a longer reset in the middle of a frame
       cycles(37);
@@ -1199,7 +1332,8 @@ module clf_tb;
         set_run(1);
       end
       cycles(150);
-      if (core && axi) staggered_resets();
+      staggered_resets();
+      reset_pairs(core);
       cycles(100);
       feeding = 0;
       wait_quiet(4000);
@@ -1209,8 +1343,13 @@ module clf_tb;
       // bank accesses while idle
       bank_reset_sweep(core, axi, 0);
       bank_reset_sweep(core, axi, 1);
+      bank_reset_sweep(1, 1, 0);
+      bank_reset_sweep(1, 1, 1);
+      if (first_reads == 0 || first_writes == 0)
+        miss($sformatf("%0d reads and %0d writes in the first aclk cycle after a reset", first_reads, first_writes));
+      $display("note: %0d reads and %0d writes in the first aclk cycle after a reset", first_reads, first_writes);
+      $display("note: readies up at most %0d aclk edges after both reset pins are high", ready_rise_max);
       check_idle_status("after the bank access resets");
-      check_idle_status("after the resets");
       check_counters("after the resets");
       verify_registers("after the resets");
       verify_banks();
@@ -1288,6 +1427,24 @@ module clf_tb;
       set_run(0);
       check_idle_status("after the aborted frames");
       check_counters("after the aborted frames");
+
+      // both counters into saturation: drops from rows of eight seeds every
+      // two cycles, then aborts from a frame start in every cycle
+      set_run(1);
+      for (int i = 0; i < 16500; i++) begin
+        alternating_row(between(2000, 11000));
+        stage_frame(0, 1 + i % 2, 2);
+      end
+      clear_map();
+      for (int i = 0; i < 49500; i++) stage_frame(0, 1, 1);
+      stage_frame(0, 1);
+      release_staged();
+      wait_quiet(90000);
+      set_run(0);
+      if (model.abort_count != 16'hFFFF || model.drop_count != 16'hFFFF)
+        miss($sformatf("bench: %0d aborts and %0d drops, short of saturation", model.abort_count, model.drop_count));
+      check_idle_status("after the saturating frames");
+      check_counters("after the saturating frames");
       write_expect(ABORT_COUNT, 32'h0, 4'h0);
       write_expect(DROP_COUNT, 32'hFFFF_FFFF);
       model.abort_count = 0;
@@ -1297,8 +1454,10 @@ module clf_tb;
       verify_banks();
     endtask
 
-    // 10: the worst legal seed pattern at N = 4, then rows of four seeds
+    // 10: frame end, the worst legal seed pattern at N = 4, then rows of four seeds
     task automatic run_pattern();
+      int first_sum;
+      frame_end_case();
       fill_calibration(12'h400, 12'hFFF);
       fill_background(0, 3000);
       need_turn(6);
@@ -1308,6 +1467,7 @@ module clf_tb;
       load_needed();
       write_settings(0, 0);
       set_run(1);
+      first_sum = model.sum_cycles.size();
       for (int i = 0; i < 16; i++) begin
         clear_map();
         // every crystal next to a seed, each below the smallest seed energy
@@ -1339,16 +1499,60 @@ module clf_tb;
       wait_quiet();
       set_run(0);
       begin
-        longint count = model.sum_cycles.size();
-        if (count < 16 || model.sum_cycles[count-1] - model.sum_cycles[0] > FRAME_CYCLES * (count - 1))
-          miss($sformatf("%0d sums over %0d cycles, more than 32 cycles a frame", count,
-                         model.sum_cycles[count-1] - model.sum_cycles[0]));
+        longint count = model.sum_cycles.size() - first_sum;
+        longint span = model.sum_cycles[first_sum+count-1] - model.sum_cycles[first_sum];
+        if (count < 16 || span > FRAME_CYCLES * (count - 1))
+          miss($sformatf("%0d sums over %0d cycles, more than 32 cycles a frame", count, span));
       end
+
+      // eight seeds over two rows that leave the window one cycle apart, at
+      // the end of complete frames and of frames cut short after them
+      set_run(1);
+      for (int i = 0; i < 12; i++) begin
+        int r = i % 2 == 0 ? 14 : below(14);
+        clear_map();
+        for (int k = 0; k < 6 && r > 2; k++) put_inside(below(r - 1), below(16), between(1, 2000), 0);
+        seed_strip(r, 0, 5 + i / 2 % 4);
+        stage_frame(0, 6, i % 2 == 0 ? FRAME_CYCLES : 2 * r + 4);
+      end
+      clear_map();
+      stage_frame(0, 6);
+      release_staged();
+      wait_quiet();
+      set_run(0);
       report_latency(0);
       check_idle_status("after the seed patterns");
       check_counters("after the seed patterns");
       if (model.drop_count != 0) miss("drops in the legal seed patterns");
     endtask
+
+    // a seed in every column pair of rows r and r + 1, count of them in row
+    // r, so that row r + 1 finds the seed queue still busy with row r
+    function automatic void seed_strip(int r, int phase, int count);
+      int odd_from = below(9);
+      bit upper[8];
+      int placed = 0;
+      int lowest = 16383;
+      for (int p = 0; p < 8; p++) upper[p] = 0;
+      while (placed < count) begin
+        int p = below(8);
+        if (!upper[p]) begin
+          upper[p] = 1;
+          placed++;
+        end
+      end
+      for (int p = 0; p < 8; p++) begin
+        int energy = between(3000, 16383);
+        put_inside(upper[p] ? r : r + 1, 2 * p + (p >= odd_from ? 1 : 0), energy, phase);
+        if (energy < lowest) lowest = energy;
+      end
+
+      // crystals above the strip, each below a fifth of the smallest seed
+      for (int c = 0; c < COLUMNS; c++)
+        if (r > 0 && below(2) == 0) put_inside(r - 1, c, between(1, lowest / 5), phase);
+      for (int c = 0; c < COLUMNS; c++)
+        if (map[r][c] == 0 && map[r+1][c] == 0 && below(3) == 0) put_inside(r, c, between(1, lowest / 5), phase);
+    endfunction
 
     // 11: arithmetic and map edges
     function automatic void full_gain(int r, int c);
@@ -1541,6 +1745,7 @@ module clf_tb;
       write_expect(14'h0404, 32'h1122_3344);
       write_expect(14'h0404, 32'hAABB_CCDD, 4'b0101);
       write_expect(14'h0407, 32'hFFFF_FFFF, 4'b0000);
+      write_expect(14'h2004, 32'h1357_9BDF);
       write_expect(14'h2006, 32'h0F0F_0F0F, 4'b1010);
       read_expect(14'h0404, 32'h11BB_33DD, OKAY, "bank 1 word 1 after strobe 0101");
       read_expect(14'h0405, 32'h11BB_33DD, OKAY, "bank 1 word 1 at address bits 01");
@@ -1653,12 +1858,10 @@ module clf_tb;
       case (test_name)
         "workload": run_workload();
         "idle": run_idle();
-        "frame_end": run_frame_end();
         "context": run_context();
         "bank": run_bank();
-        "reset_core": run_reset(1, 0);
-        "reset_axi": run_reset(0, 1);
-        "reset_both": run_reset(1, 1);
+        "reset_core": run_reset(1);
+        "reset_axi": run_reset(0);
         "abort": run_abort();
         "pattern": run_pattern();
         "edges": run_edges();
@@ -1723,13 +1926,6 @@ module clf_tb;
 
   task automatic axi_drive();
     acycle++;
-    if (!rst_n && rst_low_aclk < 1000) rst_low_aclk++;
-    if (!aresetn && arst_low_aclk < 1000) arst_low_aclk++;
-    if (release_open && rst_n && aresetn) begin
-      release_open = 0;
-      ready_release_acycle = acycle;
-      ready_seen = '0;
-    end
     s_axi_awvalid = 0;
     s_axi_awaddr = '0;
     s_axi_wvalid = 0;
@@ -1786,31 +1982,37 @@ module clf_tb;
     if (!s_axi_rvalid && (s_axi_rresp != 0 || s_axi_rdata != 0))
       miss($sformatf("s_axi_rresp %0d, s_axi_rdata %h while s_axi_rvalid is low", s_axi_rresp, s_axi_rdata));
 
-    hold_ready = (!rst_n && rst_low_aclk >= 3) || (!aresetn && arst_low_aclk >= 3);
+    // readies low from the second aclk edge after a reset pin falls, and
+    // the responses too after aresetn falls
+    hold_ready = (!rst_n && aclk_edges - rst_fall_edge >= 2) || (!aresetn && aclk_edges - arst_fall_edge >= 2);
     if (hold_ready && (s_axi_awready || s_axi_wready || s_axi_arready))
-      miss($sformatf("ready high in reset: awready %b wready %b arready %b", s_axi_awready, s_axi_wready,
-                     s_axi_arready));
-    if (!aresetn && arst_low_aclk >= 3 && (s_axi_bvalid || s_axi_rvalid))
-      miss("s_axi_bvalid or s_axi_rvalid high while aresetn is low");
+      miss($sformatf("ready high %0d aclk edges after rst_n fell, %0d after aresetn fell: aw %b w %b ar %b",
+                     rst_n ? 0 : aclk_edges - rst_fall_edge, aresetn ? 0 : aclk_edges - arst_fall_edge,
+                     s_axi_awready, s_axi_wready, s_axi_arready));
+    if (!aresetn && aclk_edges - arst_fall_edge >= 2 && (s_axi_bvalid || s_axi_rvalid))
+      miss($sformatf("s_axi_bvalid %b s_axi_rvalid %b %0d aclk edges after aresetn fell", s_axi_bvalid,
+                     s_axi_rvalid, aclk_edges - arst_fall_edge));
     if (!aresetn) begin
       last_bvalid = 0;
       last_rvalid = 0;
       return;
     end
 
-    // readies after both resets are released
-    if (rst_n && ready_release_acycle != 0) begin
+    // readies up within 8 aclk cycles after both pins are high
+    if (release_check) begin
+      if ((s_axi_awready && !ready_seen[0]) || (s_axi_wready && !ready_seen[1]) || (s_axi_arready && !ready_seen[2]))
+        if (aclk_edges - release_edge > ready_rise_max) ready_rise_max = aclk_edges - release_edge;
       if (s_axi_awready) ready_seen[0] = 1;
       if (s_axi_wready) ready_seen[1] = 1;
       if (s_axi_arready) ready_seen[2] = 1;
-      if (acycle - ready_release_acycle >= 8) begin
+      if (aclk_edges - release_edge >= 8) begin
         bit aw_busy = bench.write_active != null && bench.write_active.aw_done;
         bit w_busy = bench.write_active != null && bench.write_active.w_done;
         bit ar_busy = bench.read_active != null && bench.read_active.aw_done;
         if ((!ready_seen[0] && !aw_busy) || (!ready_seen[1] && !w_busy) || (!ready_seen[2] && !ar_busy))
           miss($sformatf("readies not up 8 aclk cycles after reset: seen aw %b w %b ar %b", ready_seen[0],
                          ready_seen[1], ready_seen[2]));
-        ready_release_acycle = 0;
+        release_check = 0;
       end
     end
 
@@ -1829,6 +2031,7 @@ module clf_tb;
       if (bench.write_active.aw_done && bench.write_active.w_done && bench.write_active.done_cycle == 0) begin
         bench.write_active.done_cycle = edge_cycle;
         bench.write_active.done_acycle = acycle + 1;
+        bench.write_active.done_edge = aclk_edges + 1;
         bench.write_done(bench.write_active);
       end
     end
@@ -1838,7 +2041,10 @@ module clf_tb;
         if (!stray_b_reported) miss("s_axi_bvalid with no write waiting for its response");
         stray_b_reported = 1;
       end else begin
-        if (bench.write_active.valid_cycle == 0) bench.write_active.valid_cycle = clk_cycle;
+        if (bench.write_active.valid_cycle == 0) begin
+          bench.write_active.valid_cycle = clk_cycle;
+          bench.write_active.valid_edge = aclk_edges;
+        end
         if (s_axi_bresp != OKAY && s_axi_bresp != SLVERR) miss($sformatf("s_axi_bresp %0d", s_axi_bresp));
         if (s_axi_bready) begin
           bench.write_active.resp = s_axi_bresp;
@@ -1870,6 +2076,7 @@ module clf_tb;
       bench.read_active.aw_cycle = edge_cycle;
       bench.read_active.done_cycle = edge_cycle;
       bench.read_active.done_acycle = acycle + 1;
+      bench.read_active.done_edge = aclk_edges + 1;
     end
     last_rvalid = 0;
     if (s_axi_rvalid) begin
@@ -1877,7 +2084,10 @@ module clf_tb;
         if (!stray_r_reported) miss("s_axi_rvalid with no read waiting for its response");
         stray_r_reported = 1;
       end else begin
-        if (bench.read_active.valid_cycle == 0) bench.read_active.valid_cycle = clk_cycle;
+        if (bench.read_active.valid_cycle == 0) begin
+          bench.read_active.valid_cycle = clk_cycle;
+          bench.read_active.valid_edge = aclk_edges;
+        end
         if (s_axi_rresp != OKAY && s_axi_rresp != SLVERR) miss($sformatf("s_axi_rresp %0d", s_axi_rresp));
         if (s_axi_rresp == SLVERR && s_axi_rdata != 0)
           miss($sformatf("read answered SLVERR with data %h", s_axi_rdata));
@@ -1911,10 +2121,10 @@ module clf_tb;
       if (model.verbose) $display("cycle %0d: rst_n low", clk_cycle);
       rst_n = 0;
       rst_fall_cycle = clk_cycle;
+      rst_fall_edge = aclk_edges;
       bench.fall_cycle = clk_cycle;
-      rst_low_aclk = 0;
       release_open = 1;
-      ready_release_acycle = 0;
+      release_check = 0;
       model.core_reset(clk_cycle);
       bench.ctrl_shadow = '0;
       bench.crystal_thr_shadow = '0;
@@ -1923,20 +2133,30 @@ module clf_tb;
     if (bench.axi_reset_request && aresetn) begin
       aresetn = 0;
       arst_fall_cycle = clk_cycle;
+      arst_fall_edge = aclk_edges;
       bench.fall_cycle = clk_cycle;
-      arst_low_aclk = 0;
       release_open = 1;
-      ready_release_acycle = 0;
+      release_check = 0;
       bench.axi_kill();
     end
     if (!bench.core_reset_request && !rst_n) begin
       if (model.verbose) $display("cycle %0d: rst_n high", clk_cycle);
       rst_n = 1;
       rst_rise_cycle = clk_cycle;
+      rst_rise_edge = aclk_edges;
       bench.rst_rise_cycle = clk_cycle;
     end
-    if (!bench.axi_reset_request && !aresetn) aresetn = 1;
-    if (release_open && rst_n && aresetn) release_acycle = acycle;
+    if (!bench.axi_reset_request && !aresetn) begin
+      aresetn = 1;
+      arst_rise_edge = aclk_edges;
+    end
+    if (release_open && rst_n && aresetn) begin
+      release_open = 0;
+      release_acycle = acycle;
+      release_edge = aclk_edges;
+      release_check = 1;
+      ready_seen = '0;
+    end
   endfunction
 
   // one negedge of clk: sample, then drive
