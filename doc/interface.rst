@@ -234,9 +234,12 @@ must run during a reset, and a reset acts only after its synchronizer.
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at the second
 ``aclk`` edge after either reset pin falls (the third if the synchronizer goes
 metastable), stay low while either reset is active, and rise within 8 ``aclk``
-cycles after both pins are high. ``s_axi_bvalid`` and ``s_axi_rvalid`` clear
-at the same edge after ``aresetn`` falls. A transfer taken before that edge
-is answered SLVERR on a core reset, and not at all on an AXI reset. On a core
+cycles after both pins are high (9 when a synchronizer resolves late).
+``s_axi_bvalid`` and ``s_axi_rvalid`` clear at the same edge after
+``aresetn`` falls. A transfer taken before that edge is answered SLVERR on a
+core reset, and not at all on an AXI reset. A response that rises between the
+fall of ``rst_n`` and that edge may be OKAY or SLVERR. A register write
+answered SLVERR leaves the register at its reset value. On a core
 reset only complete requests are answered SLVERR. A write of which only AW or
 only W had been taken waits and is executed normally after the reset. After
 ``rst_n`` rises, ``CTRL.RUN`` is 0, so no frame is accepted until it is set.
