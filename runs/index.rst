@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is one run of the whole design at full size, N = 4. Timing is at the
+slow corner with 5% derates and 0.2 ns setup uncertainty; WNS and TNS are
+setup, hold is the worst hold slack. Until a run is extracted, its parasitics
+are estimated from placement or global routing, as the column says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - flow
+     - stage reached
+     - parasitics
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - trial synthesis
+     - working tree after ``b516dbc``
+     - ``0ca424e``
+     - synthesis at N = 3, 4, 5, 6
+     - none
+     -
+     -
+     -
+     -
+     -
+     - 604,484 um2 of cells at N = 4
+   * - first placement
+     - ``b516dbc``
+     - ``0ca424e``
+     - detailed placement
+     - placement
+     - -0.33
+     - -0.98
+     - -0.24
+     -
+     -
+     - 51.8% utilization
+   * - trial tree
+     - ``b516dbc``
+     - ``0ca424e``
+     - clock tree and repair
+     - placement
+     - +0.04
+     - 0.00
+     - +0.04
+     -
+     -
+     - 56% utilization
+   * - trial route
+     - before ``d38da64``, not committed
+     - ``0ca424e`` with ORFS routing defaults
+     - detailed route, fill
+     - global route
+     - -1.25 after repair
+     - -141
+     - -0.04
+     - 0
+     - 0
+     - 58% utilization
+
+Records
+-------
+
+.. toctree::
+
+   trial_synthesis
+   first_placement
+   trial_route
