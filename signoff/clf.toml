@@ -8,6 +8,13 @@ synth = "build/flow/results/ihp-sg13g2/clf/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/clf/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/clf/base/6_final.gds"
 
+# full load: the workload run's stream of legal frames, without the bank
+# loading and read-back around it
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
