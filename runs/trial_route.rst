@@ -30,3 +30,28 @@ registers.
 What the run decided: the floorplan routes with room to spare on Metal4 and
 Metal5, detailed routing converges, and setup must be judged again at global
 route, where it is worse than after the tree.
+
+Sign-off groups on the trial route
+----------------------------------
+
+``signoff run --only timing,layout`` on the trial route (build folder
+``build/lead``, not the project's flow) showed the faults that the project's
+flow must now handle. It passed placement, grid, antenna, routing (no router
+violation, no open or short), macros, power, parasitics, corners, clocks,
+constrained, exceptions, sdc and ir, and failed these::
+
+    fail setup/func/slow_1p08V_125C: -3.201 ns (at least 0), compact.drop_count[2]$_DFF_PN0_/Q to output_stage.output_gate.gate/GATE
+    fail hold/func/slow_1p08V_125C: -0.22149 ns (at least 0), background.request_address[6]$_DFFE_PN0P_/Q to background.bank.memory/A_ADDR[6]
+    fail hold/func/fast_1p32V_m40C: -0.12784 ns (at least 0), ... 20 of 13551 endpoints miss
+    fail capacitance/func/slow_1p08V_125C: 25 pins over; worst lanes[2].calibration.bank.memory/A_DOUT[14] 103.3 fF (at most 64)
+    fail slew/func/slow_1p08V_125C: 18 pins over; worst _77914_/B 3.269 ns (at most 2.507)
+    fail port_buffers: 12 ports meet logic with no buffer or pad between: scan_in[1], scan_in[2], ...
+
+The causes, each now handled elsewhere: the region gate's enable path (the
+clock at a region gate arrives early, so its enable must come from a register
+with little logic); bank input hold repaired at the fast corner only, where
+the slow corner needs more (design review DR-7); read registers that were not
+yet held at their banks, so ``A_DOUT`` drove long wires; and scan inputs that
+the chain stitching connects after the flow has buffered the ports. The power
+check counted the whole workload run, bank loading included, which is why it
+read 10.7 mW; the full-load window is now set to the stream of frames.
