@@ -55,3 +55,7 @@ yet held at their banks, so ``A_DOUT`` drove long wires; and scan inputs that
 the chain stitching connects after the flow has buffered the ports. The power
 check counted the whole workload run, bank loading included, which is why it
 read 10.7 mW; the full-load window is now set to the stream of frames.
+
+The same trial layout, streamed with the flow's KLayout settings, passed the
+kit's DRC deck (main rules, density not checked, 22 minutes on 10 threads)
+and LVS (the SRAMs as the kit's black boxes) in ``signoff run --only decks``.
