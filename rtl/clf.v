@@ -206,6 +206,7 @@ module clf #(
 
   // input registers
   wire [191:0] crystal_data;
+  wire [7:0]   crystal_live;
   wire         crystal_valid;
   wire [4:0]   crystal_index;
   wire [2:0]   frame_phase;
@@ -228,6 +229,7 @@ module clf #(
     .abort_event       (abort_event),
     .next_frame_number (next_frame_number),
     .crystal_data      (crystal_data),
+    .crystal_live      (crystal_live),
     .crystal_valid     (crystal_valid),
     .crystal_index     (crystal_index),
     .frame_phase       (frame_phase),
@@ -249,10 +251,10 @@ module clf #(
         .clk               (clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
-        .crystal_valid     (crystal_valid),
         .crystal_index     (crystal_index),
         .frame_phase       (frame_phase),
         .crystal           (crystal_data[24*lane +: 24]),
+        .crystal_live      (crystal_live[lane]),
         .frame_sel         (frame_sel),
         .crystal_thr_0     (crystal_thr_0),
         .crystal_thr_1     (crystal_thr_1),
@@ -284,6 +286,7 @@ module clf #(
   wire [7:0]   result_frame;
   wire         result_sel;
   wire [7:0]   result_pairs;
+  wire [3:0]   result_count;
   wire [7:0]   result_odd;
   wire [159:0] result_sums;
   wire [127:0] result_energy;
@@ -294,7 +297,8 @@ module clf #(
     .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
     .crystal_valid  (crystal_valid),
-    .crystal_index  (crystal_index),
+    .crystal_live   (crystal_live),
+    .frame_accepted (frame_accepted),
     .frame_turn     (frame_turn),
     .frame_number   (frame_number),
     .frame_abort    (frame_abort),
@@ -312,6 +316,7 @@ module clf #(
     .result_frame   (result_frame),
     .result_sel     (result_sel),
     .result_pairs   (result_pairs),
+    .result_count   (result_count),
     .result_odd     (result_odd),
     .result_sums    (result_sums),
     .result_energy  (result_energy),
@@ -343,6 +348,7 @@ module clf #(
   wire [3:0]                  issue_row;
   wire [7:0]                  issue_frame;
   wire [31:0]                 issue_word;
+  wire                        issue_possible;
   wire                        end_valid;
   wire                        end_after;
   wire                        end_sel;
@@ -363,6 +369,7 @@ module clf #(
     .result_frame    (result_frame),
     .result_sel      (result_sel),
     .result_pairs    (result_pairs),
+    .result_count    (result_count),
     .result_odd      (result_odd),
     .result_sums     (result_sums),
     .result_energy   (result_energy),
@@ -376,6 +383,7 @@ module clf #(
     .issue_row       (issue_row),
     .issue_frame     (issue_frame),
     .issue_word      (issue_word),
+    .issue_possible  (issue_possible),
     .end_valid       (end_valid),
     .end_after       (end_after),
     .end_sel         (end_sel),
@@ -387,7 +395,7 @@ module clf #(
   // classifiers
   wire [N_CLASSIFIERS-1:0]    record_valid;
   wire [32*N_CLASSIFIERS-1:0] records;
-  wire [20*N_CLASSIFIERS-1:0] clean_sums;
+  wire [20*N_CLASSIFIERS-1:0] record_sums;
 
   generate
     for (unit = 0; unit < N_CLASSIFIERS; unit = unit + 1) begin : classifiers
@@ -395,6 +403,7 @@ module clf #(
         .clk             (clk),
         .core_rst_n      (core_rst_n),
         .scan_en         (scan_en),
+        .issue_possible  (issue_possible),
         .seed_valid      (issue_valid[unit]),
         .cluster_sum     (issue_sum[20*unit +: 20]),
         .seed_energy     (issue_energy[16*unit +: 16]),
@@ -404,7 +413,7 @@ module clf #(
         .background_word (issue_word),
         .record_valid    (record_valid[unit]),
         .record          (records[32*unit +: 32]),
-        .clean_sum       (clean_sums[20*unit +: 20])
+        .record_sum      (record_sums[20*unit +: 20])
       );
     end
   endgenerate
@@ -417,6 +426,7 @@ module clf #(
     .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .issue_frame     (issue_frame),
+    .issue_possible  (issue_possible),
     .end_valid       (end_valid),
     .end_after       (end_after),
     .end_sel         (end_sel),
@@ -425,7 +435,7 @@ module clf #(
     .seed_drops      (seed_drops),
     .record_valid    (record_valid),
     .records         (records),
-    .clean_sums      (clean_sums),
+    .record_sums     (record_sums),
     .link_rec_valid  (link_rec_valid),
     .link_rec0       (link_rec0),
     .link_rec1       (link_rec1),

@@ -3,6 +3,7 @@ module clf_classify (
   input  wire        core_rst_n,
   input  wire        scan_en,
 
+  input  wire        issue_possible,
   input  wire        seed_valid,
   input  wire [19:0] cluster_sum,
   input  wire [15:0] seed_energy,
@@ -13,7 +14,7 @@ module clf_classify (
 
   output reg         record_valid,
   output reg  [31:0] record,
-  output reg  [19:0] clean_sum
+  output reg  [19:0] record_sum
 );
 
   reg        valid_9;
@@ -25,15 +26,19 @@ module clf_classify (
   reg [31:0] word;
   reg        valid_10;
   reg        limits_met;
-  reg [17:0] product_high;
-  reg [17:0] product_low;
+  reg [12:0] product_3;
+  reg [12:0] product_2;
+  reg [12:0] product_1;
+  reg [12:0] product_0;
   reg [15:0] energy_10;
   reg [30:0] fields_10;
   reg [19:0] sum_10;
 
   // unit region gate
+  // issue_possible stands in for seed_valid, which comes through the whole
+  // issue ranking and would be too late for the gate
   wire unit_clk;
-  wire activity = ~core_rst_n | seed_valid | valid_9 | valid_10 | record_valid;
+  wire activity = ~core_rst_n | issue_possible | valid_9 | valid_10 | record_valid;
 
   clf_clock_gate unit_gate (
     .clk         (clk),
@@ -65,7 +70,7 @@ module clf_classify (
     end
   end
 
-  // record energy, limits and the first half of the ratio product
+  // record energy, limits and the ratio product in four slices of the sum
   wire [12:0] energy_limit = word[12:0];
   wire [7:0]  ratio_min = word[20:13];
   wire [9:0]  time_min = word[30:21];
@@ -80,8 +85,10 @@ module clf_classify (
     if (!core_rst_n) begin
       valid_10 <= 1'b0;
       limits_met <= 1'b0;
-      product_high <= 18'd0;
-      product_low <= 18'd0;
+      product_3 <= 13'd0;
+      product_2 <= 13'd0;
+      product_1 <= 13'd0;
+      product_0 <= 13'd0;
       energy_10 <= 16'd0;
       fields_10 <= 31'd0;
       sum_10 <= 20'd0;
@@ -89,8 +96,10 @@ module clf_classify (
       valid_10 <= valid_9;
       if (valid_9) begin
         limits_met <= enable & energy_below & time_after;
-        product_high <= ratio_min * sum_9[19:10];
-        product_low <= ratio_min * sum_9[9:0];
+        product_3 <= ratio_min * sum_9[19:15];
+        product_2 <= ratio_min * sum_9[14:10];
+        product_1 <= ratio_min * sum_9[9:5];
+        product_0 <= ratio_min * sum_9[4:0];
         energy_10 <= energy_9;
         fields_10 <= {row_9, column_9, time_9, record_energy};
         sum_10 <= sum_9;
@@ -98,20 +107,24 @@ module clf_classify (
     end
   end
 
-  // seed fraction, flag, record and clean sum
-  wire [27:0] ratio_product = {product_high, 10'd0} + {10'd0, product_low};
-  wire        background = limits_met & ({4'd0, energy_10, 8'd0} >= ratio_product);
+  // seed fraction, flag and record
+  // The slices are summed inside the compare, so that only its sign is
+  // resolved. The cluster sum leaves unmasked and the output stage drops it for
+  // a background cluster, which keeps the flag's fan-out off this path.
+  wire [28:0] ratio_margin = {5'd0, energy_10, 8'd0} - {1'b0, product_3, 15'd0} - {6'd0, product_2, 10'd0}
+                           - {11'd0, product_1, 5'd0} - {16'd0, product_0};
+  wire        background = limits_met & ~ratio_margin[28];
 
   always @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       record_valid <= 1'b0;
       record <= 32'd0;
-      clean_sum <= 20'd0;
+      record_sum <= 20'd0;
     end else begin
       record_valid <= valid_10;
       if (valid_10) begin
         record <= {background, fields_10};
-        clean_sum <= background ? 20'd0 : sum_10;
+        record_sum <= sum_10;
       end
     end
   end

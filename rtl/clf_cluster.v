@@ -4,7 +4,8 @@ module clf_cluster (
   input  wire         scan_en,
 
   input  wire         crystal_valid,
-  input  wire [4:0]   crystal_index,
+  input  wire [7:0]   crystal_live,
+  input  wire         frame_accepted,
   input  wire [3:0]   frame_turn,
   input  wire [7:0]   frame_number,
   input  wire         frame_abort,
@@ -25,6 +26,7 @@ module clf_cluster (
   output reg  [7:0]   result_frame,
   output reg          result_sel,
   output reg  [7:0]   result_pairs,
+  output reg  [3:0]   result_count,
   output reg  [7:0]   result_odd,
   output reg  [159:0] result_sums,
   output reg  [127:0] result_energy,
@@ -35,56 +37,104 @@ module clf_cluster (
   genvar p;
 
   // frame stream beside the lanes, stages 2 to 5
-  reg  [18:0] stream_2;
-  reg  [18:0] stream_3;
-  reg  [18:0] stream_4;
-  reg  [18:0] stream_5;
+  // Only the valid, live, first and abort marks move with every crystal. The
+  // frame number, turn bin and settings copy move with the first crystal of
+  // their frame, and the crystal index is counted again at stage 5. A stream
+  // of null frames then clocks only the marks and the count.
+  reg  [3:0]  marks_2;
+  reg  [3:0]  marks_3;
+  reg  [3:0]  marks_4;
+  reg  [3:0]  marks_5;
+  reg  [11:0] frame_2;
+  reg  [11:0] frame_3;
+  reg  [11:0] frame_4;
+  reg  [11:0] frame_5;
   reg         sel_3;
   reg         sel_4;
   reg         sel_5;
+  reg  [4:0]  count_5;
+
+  wire marks_moving = crystal_valid | frame_abort | (marks_2 != 4'd0) | (marks_3 != 4'd0) | (marks_4 != 4'd0) | (marks_5 != 4'd0);
 
   always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      stream_2 <= 19'd0;
-      stream_3 <= 19'd0;
-      stream_4 <= 19'd0;
-      stream_5 <= 19'd0;
+      marks_2 <= 4'd0;
+      marks_3 <= 4'd0;
+      marks_4 <= 4'd0;
+      marks_5 <= 4'd0;
+    end else if (marks_moving) begin
+      marks_2 <= {crystal_live != 8'd0, crystal_valid, frame_accepted, frame_abort};
+      marks_3 <= marks_2;
+      marks_4 <= marks_3;
+      marks_5 <= marks_4;
+    end
+  end
+
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frame_2 <= 12'd0;
+      frame_3 <= 12'd0;
+      frame_4 <= 12'd0;
+      frame_5 <= 12'd0;
       sel_3 <= 1'b0;
       sel_4 <= 1'b0;
       sel_5 <= 1'b0;
     end else begin
-      stream_2 <= {crystal_valid, crystal_index, frame_number, frame_turn, frame_abort};
-      stream_3 <= stream_2;
-      stream_4 <= stream_3;
-      stream_5 <= stream_4;
-      sel_3 <= frame_sel;
-      sel_4 <= sel_3;
-      sel_5 <= sel_4;
+      if (frame_accepted) begin
+        frame_2 <= {frame_number, frame_turn};
+      end
+      if (marks_2[1]) begin
+        frame_3 <= frame_2;
+        sel_3 <= frame_sel;
+      end
+      if (marks_3[1]) begin
+        frame_4 <= frame_3;
+        sel_4 <= sel_3;
+      end
+      if (marks_4[1]) begin
+        frame_5 <= frame_4;
+        sel_5 <= sel_4;
+      end
     end
   end
 
-  wire       valid_5 = stream_5[18];
-  wire [4:0] index_5 = stream_5[17:13];
-  wire [7:0] frame_5 = stream_5[12:5];
-  wire [3:0] turn_5 = stream_5[4:1];
-  wire       abort_5 = stream_5[0];
+  wire       live_5 = marks_5[3];
+  wire       valid_5 = marks_5[2];
+  wire       first_5 = marks_5[1];
+  wire       abort_5 = marks_5[0];
+  wire [4:0] index_5 = first_5 ? 5'd0 : count_5;
+
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      count_5 <= 5'd0;
+    end else if (valid_5) begin
+      count_5 <= index_5 + 5'd1;
+    end
+  end
 
   // row assembly and buffer control
-  reg       row_complete;
-  reg [3:0] row_index;
-  reg [3:0] center_index;
-  reg       center_pending;
-  reg       pending_end;
-  reg       left_nonzero;
-  reg       right_nonzero;
-  reg       center_nonzero;
-  reg       above_nonzero;
-  reg       left_candidates;
-  reg       right_candidates;
-  reg       center_candidates;
-  reg [7:0] context_frame;
-  reg [3:0] context_turn;
-  reg       context_sel;
+  reg [255:0] row_energy;
+  reg [159:0] row_time;
+  reg [15:0]  row_candidate;
+  reg [255:0] center_energy;
+  reg [159:0] center_time;
+  reg [15:0]  center_candidate;
+  reg [255:0] above_energy;
+  reg         row_complete;
+  reg [3:0]   row_index;
+  reg [3:0]   center_index;
+  reg         center_pending;
+  reg         pending_end;
+  reg         left_nonzero;
+  reg         right_nonzero;
+  reg         center_nonzero;
+  reg         above_nonzero;
+  reg         left_candidates;
+  reg         right_candidates;
+  reg         center_candidates;
+  reg [7:0]   context_frame;
+  reg [3:0]   context_turn;
+  reg         context_sel;
 
   wire even_load = valid_5 & ~index_5[0];
   wire odd_load = valid_5 & index_5[0];
@@ -103,6 +153,7 @@ module clf_cluster (
   wire right_load = odd_load & (incoming_nonzero | right_nonzero);
   wire center_load = shift & (left_nonzero | right_nonzero | center_nonzero);
   wire above_load = shift & (center_nonzero | above_nonzero);
+  wire first_row = row_index == 4'd0;
 
   always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -143,7 +194,7 @@ module clf_cluster (
         center_index <= row_index;
         center_nonzero <= left_nonzero | right_nonzero;
         center_candidates <= left_candidates | right_candidates;
-        above_nonzero <= center_nonzero;
+        above_nonzero <= center_nonzero & ~first_row;
       end
 
       if (end_now) begin
@@ -156,9 +207,9 @@ module clf_cluster (
 
       pending_end <= valid_5 & (index_5 == 5'd31);
 
-      if (valid_5 & (index_5 == 5'd0)) begin
-        context_frame <= frame_5;
-        context_turn <= turn_5;
+      if (first_5) begin
+        context_frame <= frame_5[11:4];
+        context_turn <= frame_5[3:0];
         context_sel <= sel_5;
       end
     end
@@ -168,32 +219,46 @@ module clf_cluster (
   assign read_request = evaluate;
   assign read_address = {context_turn, next_center};
 
+  // columns of the row register that hold data after this edge
+  // The row below the last row of a frame is masked only in these columns,
+  // which gives each column its own mask flop instead of one flop driving the
+  // whole row.
+  reg [15:0] column_nonzero;
+  integer    k;
+
+  always @(*) begin
+    for (k = 0; k < 16; k = k + 1) begin
+      if (k < 8 ? left_load : right_load) begin
+        column_nonzero[k] = lane_nonzero[k % 8];
+      end else begin
+        column_nonzero[k] = row_energy[16*k +: 16] != 16'd0;
+      end
+    end
+  end
+
   // window stage control
-  reg       window_eval;
-  reg       window_end;
-  reg       window_aborted;
-  reg       window_above_zero;
-  reg       window_below_zero;
-  reg [3:0] window_row;
-  reg [7:0] window_frame;
-  reg       window_sel;
+  reg        window_eval;
+  reg        window_end;
+  reg        window_aborted;
+  reg [15:0] window_zero;
+  reg [3:0]  window_row;
+  reg [7:0]  window_frame;
+  reg        window_sel;
 
   always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       window_eval <= 1'b0;
       window_end <= 1'b0;
       window_aborted <= 1'b0;
-      window_above_zero <= 1'b0;
-      window_below_zero <= 1'b0;
+      window_zero <= 16'd0;
       window_row <= 4'd0;
       window_frame <= 8'd0;
       window_sel <= 1'b0;
-    end else begin
+    end else if (evaluate | end_now | window_eval | window_end) begin
       window_eval <= evaluate;
       window_end <= end_now;
       window_aborted <= abort_5;
-      window_above_zero <= next_center == 4'd0;
-      window_below_zero <= end_now;
+      window_zero <= end_now ? column_nonzero : 16'd0;
       window_row <= next_center;
       window_frame <= context_frame;
       window_sel <= context_sel;
@@ -201,9 +266,13 @@ module clf_cluster (
   end
 
   // clustering region gate
+  // live_5 stands in for the lanes' non-zero flags, which come from around
+  // the ring and would be too late for the gate. A row half loads only after
+  // a live crystal or to clear earlier data.
   reg  sum_eval;
   wire cluster_clk;
-  wire activity = ~core_rst_n | left_load | right_load | center_load | above_load | window_eval | sum_eval;
+  wire row_loading = valid_5 & (live_5 | left_nonzero | right_nonzero);
+  wire activity = ~core_rst_n | row_loading | center_load | above_load | window_eval | sum_eval;
 
   clf_clock_gate cluster_gate (
     .clk         (clk),
@@ -213,14 +282,6 @@ module clf_cluster (
   );
 
   // row register and the two row buffers
-  reg [255:0] row_energy;
-  reg [159:0] row_time;
-  reg [15:0]  row_candidate;
-  reg [255:0] center_energy;
-  reg [159:0] center_time;
-  reg [15:0]  center_candidate;
-  reg [255:0] above_energy;
-
   always @(posedge cluster_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       row_energy <= 256'd0;
@@ -252,18 +313,31 @@ module clf_cluster (
     end
   end
 
+  // the buffer is cleared as row 0 moves to the centre, since row 0 has no row
+  // above it, rather than masked at the window
   always @(posedge cluster_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       above_energy <= 256'd0;
     end else if (above_load) begin
-      above_energy <= center_energy;
+      above_energy <= first_row ? 256'd0 : center_energy;
     end
   end
 
   // sixteen window units on the whole row, zero outside the map
-  wire [287:0] above_padded = {16'd0, window_above_zero ? 256'd0 : above_energy, 16'd0};
+  // The row below the last row of a frame is zero. window_end forces its
+  // compares, and only the column sums read the masked row, which keeps the
+  // mask off the seed path.
+  wire [287:0] above_padded = {16'd0, above_energy, 16'd0};
   wire [271:0] center_padded = {center_energy, 16'd0};
-  wire [287:0] below_padded = {16'd0, window_below_zero ? 256'd0 : row_energy, 16'd0};
+  wire [287:0] below_padded = {16'd0, row_energy, 16'd0};
+  reg  [255:0] below_masked;
+
+  always @(*) begin
+    for (k = 0; k < 16; k = k + 1) begin
+      below_masked[16*k +: 16] = window_zero[k] ? 16'd0 : row_energy[16*k +: 16];
+    end
+  end
+
   wire [16:0]  greater_than_left;
   wire [15:0]  seed;
   wire [287:0] column_sum;
@@ -281,6 +355,8 @@ module clf_cluster (
         .below_left        (below_padded[16*c +: 16]),
         .below             (below_padded[16*c+16 +: 16]),
         .below_right       (below_padded[16*c+32 +: 16]),
+        .below_masked      (below_masked[16*c +: 16]),
+        .below_zero        (window_end),
         .candidate         (center_candidate[c]),
         .right_greater     (greater_than_left[c+1]),
         .greater_than_left (greater_than_left[c]),
@@ -340,7 +416,7 @@ module clf_cluster (
       sum_row <= 4'd0;
       sum_frame <= 8'd0;
       sum_sel <= 1'b0;
-    end else begin
+    end else if (window_eval | window_end | sum_eval | sum_end) begin
       sum_eval <= window_eval;
       sum_end <= window_end;
       sum_aborted <= window_aborted;
@@ -363,15 +439,27 @@ module clf_cluster (
     end
   endgenerate
 
+  // seed count for the compaction's queue decisions
+  reg [3:0] found_count;
+
+  always @(*) begin
+    found_count = 4'd0;
+    for (k = 0; k < 8; k = k + 1) begin
+      found_count = found_count + {3'd0, sum_found[k]};
+    end
+  end
+
   always @(posedge cluster_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       result_pairs <= 8'd0;
+      result_count <= 4'd0;
       result_odd <= 8'd0;
       result_sums <= 160'd0;
       result_energy <= 128'd0;
       result_time <= 80'd0;
     end else if (sum_eval) begin
       result_pairs <= sum_found;
+      result_count <= found_count;
       result_odd <= sum_odd;
       result_sums <= pair_sum;
       result_energy <= sum_energy;
@@ -387,7 +475,7 @@ module clf_cluster (
       result_row <= 4'd0;
       result_frame <= 8'd0;
       result_sel <= 1'b0;
-    end else begin
+    end else if (sum_eval | sum_end | result_valid | result_end) begin
       result_valid <= sum_eval;
       result_end <= sum_end;
       result_aborted <= sum_aborted;

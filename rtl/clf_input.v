@@ -15,6 +15,7 @@ module clf_input (
   output wire [7:0]   next_frame_number,
 
   output reg  [191:0] crystal_data,
+  output reg  [7:0]   crystal_live,
   output reg          crystal_valid,
   output reg  [4:0]   crystal_index,
   output reg  [2:0]   frame_phase,
@@ -25,21 +26,24 @@ module clf_input (
 );
 
   reg       in_progress;
-  reg [4:0] received;
   reg [6:0] quiet_cycles;
   reg [7:0] frame_counter;
 
   // frame control at the pins
-  wire start = xtal_valid & xtal_frame_start & run;
+  // Every term that does not depend on the pins is formed from registers
+  // first, because the pins arrive 3.6 ns into the cycle.
   wire timeout = in_progress & ~run & quiet_cycles[6];
-  wire take = xtal_valid & in_progress & ~start & ~timeout;
-  wire last = take & (received == 5'd31);
+  wire continuing = in_progress & ~timeout;
+  wire start = xtal_valid & xtal_frame_start & run;
+  wire accept = xtal_valid & ((xtal_frame_start & run) | continuing);
+  wire take = accept & ~start;
+
+  // the take that carries crystal 31 ends the frame
+  wire last = take & (crystal_index == 5'd30);
 
   always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       in_progress <= 1'b0;
-      received <= 5'd0;
-      quiet_cycles <= 7'd0;
       frame_counter <= 8'd0;
     end else begin
       if (start) begin
@@ -49,35 +53,59 @@ module clf_input (
       end
 
       if (start) begin
-        received <= 5'd1;
-      end else if (take) begin
-        received <= received + 5'd1;
-      end
-
-      if (start | take | ~in_progress) begin
-        quiet_cycles <= 7'd0;
-      end else if (~quiet_cycles[6]) begin
-        quiet_cycles <= quiet_cycles + 7'd1;
-      end
-
-      if (start) begin
         frame_counter <= frame_counter + 8'd1;
       end
+    end
+  end
+
+  // quiet cycles of a running frame
+  // the count is clocked only when it changes, which keeps it still during a
+  // stream of frames
+  wire quiet_clear = ~in_progress | (xtal_valid & ~timeout);
+
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      quiet_cycles <= 7'd0;
+    end else if (quiet_clear) begin
+      if (quiet_cycles != 7'd0) begin
+        quiet_cycles <= 7'd0;
+      end
+    end else if (~quiet_cycles[6]) begin
+      quiet_cycles <= quiet_cycles + 7'd1;
     end
   end
 
   assign next_frame_number = frame_counter;
 
   // input registers
-  // they load on the valid pin alone, which keeps the frame control out of
-  // the 3.6 ns input budget
-  always @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      crystal_data <= 192'd0;
-    end else if (xtal_valid) begin
-      crystal_data <= xtal_data;
+  // A lane loads only a crystal with non-zero energy, which leaves the
+  // registers still during null frames. The load depends on the pins alone,
+  // to keep the frame control out of the 3.6 ns input budget. The lane tests
+  // the registered live flag rather than the stale register, and takes it
+  // straight into its region gate.
+  genvar lane;
+
+  generate
+    for (lane = 0; lane < 8; lane = lane + 1) begin : lanes
+      wire nonzero = xtal_data[24*lane +: 14] != 14'd0;
+
+      always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          crystal_live[lane] <= 1'b0;
+        end else begin
+          crystal_live[lane] <= accept & nonzero;
+        end
+      end
+
+      always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          crystal_data[24*lane +: 24] <= 24'd0;
+        end else if (xtal_valid & nonzero) begin
+          crystal_data[24*lane +: 24] <= xtal_data[24*lane +: 24];
+        end
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -89,14 +117,14 @@ module clf_input (
       frame_abort <= 1'b0;
       frame_accepted <= 1'b0;
     end else begin
-      crystal_valid <= start | take;
+      crystal_valid <= accept;
       if (start) begin
         crystal_index <= 5'd0;
         frame_phase <= inj_phase;
         frame_turn <= inj_turn;
         frame_number <= frame_counter;
       end else if (take) begin
-        crystal_index <= received;
+        crystal_index <= crystal_index + 5'd1;
       end
       frame_abort <= (start & in_progress) | timeout;
       frame_accepted <= start;

@@ -44,28 +44,23 @@ module clf_memctl (
     end
   end
 
-  // bank enables, one cycle each
+  // bank enables and the access sequence
+  // they move only from a request until the acknowledge, and hold still
+  // otherwise
+  wire access_active = bank_req | (mem_men != 9'd0) | access_sampled | access_captured | bank_done;
+
   always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mem_men <= 9'd0;
       mem_wen <= 9'd0;
       mem_ren <= 9'd0;
-    end else begin
-      mem_men <= bank_request;
-      mem_wen <= bank_write ? bank_request : 9'd0;
-      mem_ren <= bank_write ? 9'd0 : bank_request;
-    end
-  end
-
-  // access sequence
-  // the bank samples its enables one edge after they are registered, and its
-  // read register holds the word one edge later
-  always @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
       access_sampled <= 1'b0;
       access_captured <= 1'b0;
       bank_done <= 1'b0;
-    end else begin
+    end else if (access_active) begin
+      mem_men <= bank_request;
+      mem_wen <= bank_write ? bank_request : 9'd0;
+      mem_ren <= bank_write ? 9'd0 : bank_request;
       access_sampled <= |mem_men;
       access_captured <= access_sampled;
       bank_done <= access_captured;

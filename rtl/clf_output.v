@@ -6,6 +6,7 @@ module clf_output #(
   input  wire                        scan_en,
 
   input  wire [7:0]                  issue_frame,
+  input  wire                        issue_possible,
   input  wire                        end_valid,
   input  wire                        end_after,
   input  wire                        end_sel,
@@ -15,7 +16,7 @@ module clf_output #(
 
   input  wire [N_CLASSIFIERS-1:0]    record_valid,
   input  wire [32*N_CLASSIFIERS-1:0] records,
-  input  wire [20*N_CLASSIFIERS-1:0] clean_sums,
+  input  wire [20*N_CLASSIFIERS-1:0] record_sums,
 
   output reg  [1:0]                  link_rec_valid,
   output reg  [31:0]                 link_rec0,
@@ -39,18 +40,42 @@ module clf_output #(
   genvar  slot;
 
   // frame context beside the classifier pipeline
+  // A stage moves only while a possible issue or a frame end enters it, or
+  // while its own marks clear.
   reg [12:0] context_10;
   reg [12:0] context_11;
   reg [12:0] context_12;
+  reg        issued_10;
+  reg        issued_11;
+
+  wire moving_10 = issue_possible | end_valid | issued_10 | context_10[4];
+  wire moving_11 = issued_10 | context_10[4] | issued_11 | context_11[4];
+  wire moving_12 = issued_11 | context_11[4] | context_12[4];
 
   always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       context_10 <= 13'd0;
-      context_11 <= 13'd0;
-      context_12 <= 13'd0;
-    end else begin
+      issued_10 <= 1'b0;
+    end else if (moving_10) begin
       context_10 <= {issue_frame, end_valid, end_valid & end_after, end_sel, end_aborted, end_dropped};
+      issued_10 <= issue_possible;
+    end
+  end
+
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      context_11 <= 13'd0;
+      issued_11 <= 1'b0;
+    end else if (moving_11) begin
       context_11 <= context_10;
+      issued_11 <= issued_10;
+    end
+  end
+
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      context_12 <= 13'd0;
+    end else if (moving_12) begin
       context_12 <= context_11;
     end
   end
@@ -99,7 +124,8 @@ module clf_output #(
     end
   endgenerate
 
-  // the accepted sums form one adder tree with the running frame sum
+  // the accepted sums of unmarked clusters form one adder tree with the
+  // running frame sum
   wire       end_before = frame_end & ~end_includes;
   reg [25:0] frame_sum;
   reg [25:0] accumulated;
@@ -107,7 +133,7 @@ module clf_output #(
   always @(*) begin
     accumulated = end_before ? 26'd0 : frame_sum;
     for (a = 0; a < N_CLASSIFIERS; a = a + 1) begin
-      accumulated = accumulated + {6'd0, accepted[a] ? clean_sums[20*a +: 20] : 20'd0};
+      accumulated = accumulated + {6'd0, (accepted[a] & ~records[32*a+31]) ? record_sums[20*a +: 20] : 20'd0};
     end
   end
 

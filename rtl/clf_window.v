@@ -7,6 +7,8 @@ module clf_window (
   input  wire [15:0] below_left,
   input  wire [15:0] below,
   input  wire [15:0] below_right,
+  input  wire [15:0] below_masked,
+  input  wire        below_zero,
   input  wire        candidate,
   input  wire        right_greater,
 
@@ -20,9 +22,9 @@ module clf_window (
   wire above_clear = (center > above_left) & (center > above) & (center > above_right);
 
   // at least equal to the later ones, sharing the right neighbour's compare
-  wire below_clear = (center >= below_left) & (center >= below) & (center >= below_right);
+  wire below_clear = below_zero | ((center >= below_left) & (center >= below) & (center >= below_right));
 
   assign seed = candidate & above_clear & greater_than_left & ~right_greater & below_clear;
-  assign column_sum = {2'b00, above} + {2'b00, center} + {2'b00, below};
+  assign column_sum = {2'b00, above} + {2'b00, center} + {2'b00, below_masked};
 
 endmodule
