@@ -78,3 +78,13 @@ reason = "test_mode routes both resets around their synchronizers; the tester ch
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register and bank word is 32 bits wide, so the byte offset within a word is ignored"
