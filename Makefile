@@ -7,6 +7,9 @@ VARIANT ?= base
 RESULTS = $(WORK)/results/ihp-sg13g2/clf/$(VARIANT)
 REPORTS = $(WORK)/reports/ihp-sg13g2/clf/$(VARIANT)
 LOGS = $(WORK)/logs/ihp-sg13g2/clf/$(VARIANT)
+VIEWS ?= build/views
+ROUTE_SETUP_LIMIT ?= -0.1
+SIGNOFF_OUT ?= build/signoff/clf
 
 RTL ?= $(shell python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("design.json"))["files"] for f in glob.glob(p))))')
 
@@ -24,30 +27,42 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # A stage reruns when the content of its inputs or of an earlier stage's
 # inputs changes. File dates are not used, because a checkout sets them anew.
 digest = $(shell cat /dev/null $(1) | sha256sum | cut -c1-16)
+chain = $(shell (echo $(1); cat /dev/null $(2)) | sha256sum | cut -c1-16)
 SDC = constraints/clf_flow.sdc constraints/clf_func.sdc constraints/clf_electrical.sdc
 SYNTH_INPUTS = $(RTL) $(SDC) flow/config.mk flow/synth.tcl
 FLOORPLAN_INPUTS = flow/layout.mk flow/tracks.tcl flow/routing_layers.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 GPL_INPUTS = flow/global_place_hook.tcl flow/read_registers.tcl flow/scan_stitch.tcl
 PLACE_INPUTS =
-CTS_INPUTS = flow/cts_repair.tcl
+CTS_INPUTS = flow/clock.mk flow/clock_tree.tcl flow/cts_repair.tcl
+GRT_INPUTS = flow/route.mk flow/global_route.tcl flow/route_repair.tcl
+ROUTE_INPUTS =
+FINAL_INPUTS =
 
 SYNTH_KEY := $(call digest,$(SYNTH_INPUTS)) $(N_CLASSIFIERS)
 SYNTH_KEY := $(shell echo "$(SYNTH_KEY)" | sha256sum | cut -c1-16)
-FLOORPLAN_KEY := $(shell (echo $(SYNTH_KEY); cat /dev/null $(FLOORPLAN_INPUTS)) | sha256sum | cut -c1-16)
-GPL_KEY := $(shell (echo $(FLOORPLAN_KEY); cat /dev/null $(GPL_INPUTS)) | sha256sum | cut -c1-16)
-PLACE_KEY := $(shell (echo $(GPL_KEY); cat /dev/null $(PLACE_INPUTS)) | sha256sum | cut -c1-16)
-CTS_KEY := $(shell (echo $(PLACE_KEY); cat /dev/null $(CTS_INPUTS)) | sha256sum | cut -c1-16)
+FLOORPLAN_KEY := $(call chain,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
+GPL_KEY := $(call chain,$(FLOORPLAN_KEY),$(GPL_INPUTS))
+PLACE_KEY := $(call chain,$(GPL_KEY),$(PLACE_INPUTS))
+CTS_KEY := $(call chain,$(PLACE_KEY),$(CTS_INPUTS))
+GRT_KEY := $(call chain,$(CTS_KEY),$(GRT_INPUTS))
+ROUTE_KEY := $(call chain,$(GRT_KEY),$(ROUTE_INPUTS))
+FINAL_KEY := $(call chain,$(ROUTE_KEY),$(FINAL_INPUTS))
 
-.PHONY: all synth floorplan gpl place cts ci-flow check-floorplan timing-report clock-report picture cell-counts clean-flow
+.PHONY: all synth floorplan gpl place cts grt route final views signoff ci ci-flow placed-odb \
+  check-floorplan timing-report clock-report picture cell-counts clean-flow \
+  checks check-xcheck check-scan check-utilization check-clock check-power check-tm2 check-cases
 
-all: cts check-floorplan timing-report clock-report picture
+all: final views check-floorplan timing-report clock-report picture
 
 synth: $(RESULTS)/.synth-$(SYNTH_KEY)
 floorplan: $(RESULTS)/.floorplan-$(FLOORPLAN_KEY)
 gpl: $(RESULTS)/.gpl-$(GPL_KEY)
 place: $(RESULTS)/.place-$(PLACE_KEY)
 cts: $(RESULTS)/.cts-$(CTS_KEY)
+grt: $(RESULTS)/.grt-$(GRT_KEY)
+route: $(RESULTS)/.route-$(ROUTE_KEY)
+final: $(RESULTS)/.final-$(FINAL_KEY)
 
 # stages
 $(RESULTS)/.synth-$(SYNTH_KEY):
@@ -75,7 +90,115 @@ $(RESULTS)/.cts-$(CTS_KEY): | $(RESULTS)/.place-$(PLACE_KEY)
 	$(ORFS) do-cts
 	touch $@
 
-# checks
+$(RESULTS)/.grt-$(GRT_KEY): | $(RESULTS)/.cts-$(CTS_KEY)
+	rm -f $(RESULTS)/.grt-*
+	$(ORFS) do-5_1_grt
+	touch $@
+
+# Detailed routing starts only from a global route without overflow (the
+# router stops on any) and with setup slack above ROUTE_SETUP_LIMIT.
+$(RESULTS)/.route-$(ROUTE_KEY): | $(RESULTS)/.grt-$(GRT_KEY)
+	rm -f $(RESULTS)/.route-*
+	$(PYTHON_EXE) -c 'import json, sys; slack = json.load(open(sys.argv[1]))["globalroute__timing__setup__ws"]; \
+	  print(f"setup slack at global route {slack:.3f} ns, limit {sys.argv[2]} ns"); sys.exit(slack < float(sys.argv[2]))' \
+	  $(LOGS)/5_1_grt.json $(ROUTE_SETUP_LIMIT)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(RESULTS)/.final-$(FINAL_KEY): | $(RESULTS)/.route-$(ROUTE_KEY)
+	rm -f $(RESULTS)/.final-*
+	$(ORFS) do-finish do-gds
+	touch $@
+
+# hand-off views for the chip top
+views: final
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/clf.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/clf.v
+	for view in abstract parasitics sdc; do \
+	  VIEW=$$view ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) \
+	    $(OPENROAD) -log $(LOGS)/views_$$view.log flow/views.tcl || exit 1; \
+	done
+	for corner in slow typ fast; do \
+	  VIEW=timing CORNER=$$corner ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) \
+	    $(OPENROAD) -log $(LOGS)/views_timing_$$corner.log flow/views.tcl || exit 1; \
+	done
+	ls -l $(VIEWS)
+
+# sign-off
+# The command's verdict and the project's own checks are both reported,
+# and the target fails if either fails.
+signoff: final
+	status=0; \
+	signoff run signoff/clf.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# own checks
+checks:
+	status=0; \
+	for check in xcheck scan utilization clock power tm2; do \
+	  echo "=== check-$$check"; \
+	  $(MAKE) --no-print-directory check-$$check || { status=1; echo "=== check-$$check FAILED"; }; \
+	done; \
+	exit $$status
+
+check-xcheck: final
+	scripts/xcheck.sh rtl
+	scripts/xcheck.sh netlist $(RESULTS)/6_final.v
+
+check-scan: final
+	scripts/scan_shift.sh $(RESULTS)/6_final.odb $(REPORTS)/scan_chains.rpt
+
+check-utilization: place
+	ODB=$(RESULTS)/3_place.odb openroad -no_init -no_splash -exit scripts/utilization.tcl
+
+# Sign-off's parasitics are used where a sign-off run has left them.
+check-clock: final
+	spef=$(SIGNOFF_OUT)/parasitics; \
+	if [ -f $$spef/slow_1p08V_125C.spef ] && [ -f $$spef/fast_1p32V_m40C.spef ]; then \
+	  export SPEF_SLOW=$$spef/slow_1p08V_125C.spef SPEF_FAST=$$spef/fast_1p32V_m40C.spef; \
+	fi; \
+	scripts/clock_insertion.sh $(RESULTS)/6_final.odb
+
+check-power: final
+	scripts/idle_power.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+
+check-tm2: final
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(RESULTS)/6_final.gds
+
+# Each own check must fail on its bad input, and for its reason.
+CASES = tests/cases
+check-cases:
+	mkdir -p build/checks/cases
+	$(PYTHON_EXE) $(CASES)/clock_insertion/make_def.py
+	$(PYTHON_EXE) $(CASES)/scan_shift/make_netlist.py
+	$(PYTHON_EXE) $(CASES)/tm2_spacing/make_gds.py
+	$(PYTHON_EXE) $(CASES)/utilization/make_def.py
+	for case in clock_insertion/late_clock utilization/dense; do \
+	  DEF=$(CASES)/$$case.def ODB=build/checks/cases/$$(basename $$case).odb \
+	    openroad -no_init -no_splash -exit $(CASES)/def_to_odb.tcl >/dev/null || exit 1; \
+	done
+	$(CASES)/expect_fail.sh 'over the 2.7 ns limit' \
+	  env SDC=$(CASES)/clock_insertion/late_clock.sdc scripts/clock_insertion.sh build/checks/cases/late_clock.odb
+	$(CASES)/expect_fail.sh 'limit 15 %' \
+	  scripts/idle_power.sh --judge $(CASES)/idle_power/ungated_idle.power.log $(CASES)/idle_power/ungated_workload.power.log
+	$(CASES)/expect_fail.sh '^3 +4 +3$$' \
+	  scripts/scan_shift.sh $(CASES)/scan_shift/skipped_flop.v $(CASES)/scan_shift/skipped_flop.rpt
+	$(CASES)/expect_fail.sh 'TM2.bR violations [1-9]' \
+	  $(PYTHON_EXE) scripts/tm2_spacing.py $(CASES)/tm2_spacing/tm2_close.gds
+	$(CASES)/expect_fail.sh 'limits 45 to 55 %' \
+	  env ODB=build/checks/cases/dense.odb openroad -no_init -no_splash -exit scripts/utilization.tcl
+	$(CASES)/expect_fail.sh 'unknown control output samples [1-9]' \
+	  scripts/xcheck.sh netlist $(CASES)/xcheck/clf_unreset.v
+
+# landing checks
+ci:
+	scripts/ci.sh
+
+placed-odb:
+	@echo $(RESULTS)/3_3_place_gp.odb
+
 # ci-flow stops after global placement. Its checks fail on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or a supply
 # that does not reach every cell and macro pin.
@@ -91,23 +214,21 @@ check-floorplan: place
 	CHECK_CONFIG="flow/config.mk flow/layout.mk" \
 	  $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
-# functional timing at the slow corner after placement and the trial tree
-timing-report: cts
-	for stage in 3_place 4_cts; do \
+# reports
+# functional timing at the slow and fast corners, with the worst paths into
+# the banks
+timing-report: final
+	for stage in 3_place 4_cts 5_1_grt 6_final; do \
 	  $(ORFS) run RUN_SCRIPT=flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_$$stage \
 	    REPORT_STAGE=$$stage REPORT_SDC=constraints/clf_func.sdc || exit 1; \
 	done
 
-# trial tree: slow-corner insertion delay of each region and bank
+# slow-corner insertion delay of each region and bank
 clock-report: cts
 	$(ORFS) run RUN_SCRIPT=flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report CORNERS=slow
 
-picture: place
-	printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/3_place.odb $(RESULTS)/3_place.def > $(RESULTS)/write_def.tcl
-	$(OPENROAD) $(RESULTS)/write_def.tcl > $(LOGS)/picture.log
-	$(PYTHON_EXE) flow/picture.py $(RESULTS)/3_place.def $(REPORTS)/clf_placed.png \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+picture: final
+	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_final.gds $(REPORTS)/clf_routed.png
 
 # trial synthesis at each classifier count
 cell-counts:

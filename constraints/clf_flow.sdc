@@ -2,3 +2,8 @@
 # repairs their hold. Sign-off holds the test pins in each mode.
 set ::clf_test_pins_free 1
 source constraints/clf_func.sdc
+
+# Routed wires come out longer than the flow's estimates, and the banks'
+# input tables end at 0.6 ns, so the flow repairs to a tighter slew than
+# Liberty's.
+set_max_transition 0.5 [current_design]

@@ -35,3 +35,5 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export SCAN_ENABLE_PORT = scan_en
 
 include flow/layout.mk
+include flow/clock.mk
+include flow/route.mk

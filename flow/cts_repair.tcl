@@ -5,6 +5,79 @@ set ::clock_tree_built 1
 source $::env(CLF_SDC)
 estimate_parasitics -placement
 
+# mean late arrival at the registers of one clock, macros aside
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# aclk against clk
+# The handshakes between the clocks are timed as synchronous paths, so the
+# small aclk tree is delayed at its root until its registers are clocked
+# with the mean of the clk registers.
+set root [[[ord::get_db_block] findBTerm aclk] getNet]
+lassign [[[ord::get_db_block] findBTerm aclk] getFirstPinLocation] found x y
+set delays 0
+while {[mean_arrival clk] - [mean_arrival aclk] > $::env(ACLK_DELAY_STEP) / 2} {
+  insert_buffer -net [$root getName] -buffer_cell $::env(ACLK_DELAY_CELL) -buffer_name aclk_delay_$delays \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  estimate_parasitics -placement
+  incr delays
+}
+
+# early leaves
+# A leaf whose registers are all clocked well before the mean gets a delay
+# cell ahead of its driver. This keeps the registers at the ports within
+# their skew limit and saves hold buffers. The cells are tried from the
+# longest delay that does not overshoot.
+set added 0
+foreach clock {clk aclk} {
+  set earliest [expr {[mean_arrival $clock] - $::env(CLOCK_EARLY_LIMIT)}]
+  set leaves {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![dict exists $leaves $driver] || [dict get $leaves $driver] > $arrival} {
+      dict set leaves $driver $arrival
+    }
+  }
+  dict for {driver arrival} $leaves {
+    set chosen ""
+    foreach {cell delay} $::env(CLOCK_DELAY_CELLS) {
+      if {$delay <= $earliest - $arrival + 0.05} {
+        set chosen $cell
+      }
+    }
+    if {$chosen eq ""} continue
+    set pin_name [expr {[string match sg13g2_slgcp_* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set input [$driver findITerm $pin_name]
+    lassign [$input getAvgXY] found x y
+    insert_buffer -load_pins [get_pins -of_objects [get_cells [$driver getName]] -filter "lib_pin_name == $pin_name"] \
+      -buffer_cell $chosen -buffer_name clock_delay_$added -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr added
+  }
+}
+
+detailed_placement
+source $::env(CLF_SDC)
+estimate_parasitics -placement
+utl::info FLW 961 [format "aclk delayed by %d cells, %d early leaves delayed: mean arrival clk %.3f ns, aclk %.3f ns" \
+  $delays $added [mean_arrival clk] [mean_arrival aclk]]
+
+# Gate copies share their enables, and every copy adds a scan enable
+# load, so those nets are buffered before timing repair.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -41,23 +41,10 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = flow/read_registers.tcl
+export TNS_END_PERCENT = 100
 
 # scan chains
 export POST_GLOBAL_PLACE_TCL = flow/global_place_hook.tcl
 export SCAN_CHAINS = 8
 export SCAN_BAND_HEIGHT = 60
 export SCAN_FIRST_CLOCK = clk
-
-# clock tree
-# Liberty allows a fanout of 8, which binds the tree as well.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 100
-export CTS_BUF_DISTANCE = 200
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 0.05
-export TNS_END_PERCENT = 100
-export CLOCK_LATENCY_CAP = 2.7
-
-# routing
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -3,6 +3,13 @@ set db [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
 set scan_enable [$block findNet $::env(SCAN_ENABLE_PORT)]
 
+# Ports were buffered before the chains existed, so scan_out gates take the
+# buffered scan enable, and the chains' own ports get buffers here.
+set port_loads [$scan_enable getITerms]
+if {[llength $port_loads] == 1 && [string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set scan_enable [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+}
+
 # clock root of a pin, through gates and buffers
 proc clock_root {iterm} {
   set net [$iterm getNet]
@@ -92,6 +99,15 @@ proc add_cell {master name near} {
   return $inst
 }
 
+# buffer at a port, moved into the core by legalization
+proc add_port_buffer {bterm name} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  lassign [$bterm getFirstPinLocation] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 proc add_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
@@ -115,7 +131,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[$scan_in getNet] eq "NULL"} {
     $scan_in connect [add_net "scan_in\[$chain\]"]
   }
-  set previous [$scan_in getNet]
+  set buffer [add_port_buffer $scan_in "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect [$scan_in getNet]
+  set previous [output_net $buffer X]
   set previous_root ""
   set previous_flop ""
   foreach entry $members {
@@ -161,7 +179,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set gate [add_cell sg13g2_and2_1 "scan_out_gate_$chain" $previous_flop]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm X] connect $port_net
+  set buffer [add_port_buffer $scan_out "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect [output_net $gate X]
+  [$buffer findITerm X] connect $port_net
 
   set roots [lsort -unique [lmap entry $members {lindex $entry 0}]]
   puts $report [format "chain %d  flops %5d  clocks %-10s  first %s  last %s" $chain [llength $members] \

@@ -6,7 +6,21 @@ if {$::env(REPORT_STAGE) ne "3_place"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(REPORT_SDC)
-estimate_parasitics -placement
+
+# parasitics of the stage
+# The final layout is extracted with the flow's nominal rules, which sign-off
+# spreads by corner, so these figures are a guide only.
+switch -glob $::env(REPORT_STAGE) {
+  5_* {
+    estimate_parasitics -global_routing
+  }
+  6_* {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+  }
+  default {
+    estimate_parasitics -placement
+  }
+}
 
 set report $::env(REPORTS_DIR)/timing_$::env(REPORT_STAGE)_[file rootname [file tail $::env(REPORT_SDC)]].txt
 report_worst_slack -max > $report
@@ -16,4 +30,16 @@ report_tns -min >> $report
 report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 -sort_by_slack \
   -fields {fanout cap slew} -format full_clock_expanded -digits 3 >> $report
 report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack -digits 3 >> $report
+
+# banks
+# Hold into the banks is budgeted at 1.2 ns at the slow corner, so both
+# corners are reported.
+set bank_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == input"]
+foreach corner {slow fast} {
+  report_checks -path_delay min -corner $corner -to $bank_inputs -group_path_count 5 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 3 >> $report
+}
+report_checks -path_delay max -corner slow -to $bank_inputs -group_path_count 3 -endpoint_path_count 1 -digits 3 >> $report
+report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == output"] \
+  -group_path_count 3 -endpoint_path_count 1 -digits 3 >> $report
 puts "timing report in $report"

@@ -1,0 +1,65 @@
+set views $::env(VIEWS)
+set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# corner libraries
+# The SRAM has no -40 C view, so its -55 C view stands in at the fast corner.
+proc read_corner {corner} {
+  switch $corner {
+    slow {
+      read_liberty $::cells/sg13g2_stdcell_slow_1p08V_125C.lib
+      read_liberty ${::sram}_slow_1p08V_125C.lib
+    }
+    typ {
+      read_liberty $::cells/sg13g2_stdcell_typ_1p20V_25C.lib
+      read_liberty ${::sram}_typ_1p20V_25C.lib
+    }
+    fast {
+      read_liberty $::cells/sg13g2_stdcell_fast_1p32V_m40C.lib
+      read_liberty ${::sram}_fast_1p32V_m55C.lib
+    }
+  }
+}
+
+switch $::env(VIEW) {
+  abstract {
+    read_db $::env(ODB)
+    write_abstract_lef -bloat_occupied_layers $views/clf.lef
+  }
+  parasitics {
+    # The kit's extraction rules are nominal. Its other rule sets spread
+    # the capacitance by about 12 percent either way, which the slow and
+    # fast parasitics take on.
+    read_db $::env(ODB)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    write_spef $views/clf_typ.spef
+    set stream [open $views/clf_typ.spef]
+    set text [read $stream]
+    close $stream
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+      set stream [open $views/clf_$corner.spef w]
+      puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+      close $stream
+    }
+  }
+  sdc {
+    read_corner slow
+    read_db $::env(ODB)
+    read_spef $views/clf_slow.spef
+    set ::clock_tree_built 1
+    read_sdc constraints/clf_func.sdc
+    write_sdc -no_timestamp $views/clf.sdc
+  }
+  timing {
+    # One corner a session, because a view written with several corners
+    # loaded takes the slow corner's clock-to-output at the fast one too.
+    set corner $::env(CORNER)
+    read_corner $corner
+    read_db $::env(ODB)
+    read_spef $views/clf_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc constraints/clf_views.sdc
+    write_timing_model -library_name clf_$corner -cell_name clf $views/clf_$corner.lib
+  }
+}
