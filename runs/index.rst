@@ -65,6 +65,18 @@ are estimated from placement or global routing, as the column says.
      - 0
      - 58% utilization
 
+   * - first full pass
+     - ``b516dbc``
+     - ``785f00f``, in progress
+     - GDS and full sign-off
+     - extracted
+     - -0.675
+     - -3.07
+     - +0.015
+     - 0
+     - 0 (DRC deck)
+     - 55.3% utilization
+
 Records
 -------
 
@@ -73,3 +85,4 @@ Records
    trial_synthesis
    first_placement
    trial_route
+   first_signoff

@@ -9,17 +9,23 @@ and the frame's clean energy sum to the trigger link. It is built flat in
 IHP SG13G2 at 140 MHz with nine 256 x 32 SRAM macros. Revision B, a
 dead-crystal mask, follows as an ECO.
 
-![Placed block](runs/clf_placed.png)
+![Routed block](runs/clf_routed.png)
 
-The picture is the first placement (runs, first placement): banks 0 to 3
+The picture is the first routed layout (runs, first full pass): banks 0 to 3
 along the north edge, banks 7 to 4 along the south edge, bank 8 on the east
-edge, crystal stream pins on the west edge and link pins on the east.
+edge, crystal stream pins on the west edge, link pins on the east, and the
+TopMetal1 supply straps across the die.
 
 ## Status
 
-The block is **not signed off**. No routed layout of the current RTL exists
-yet, so `make signoff` has not been run. The open items, with their figures,
-are in `signoff/pending`.
+The block is **not signed off**. The first full pass (RTL of `b516dbc`)
+reached a routed GDS, and `signoff run signoff/clf.toml` gave SIGNOFF FAIL
+with 25 checks passed, among them DRC, LVS, routing, antennas, gate
+simulation, equivalence and the drop. It failed setup slack (-0.675 ns),
+bank input slew, structure (since answered in the configuration) and rtl
+(the RTL moved on during the run). The RTL of `0df7287` restructures the
+failing paths and cuts idle power, and is not yet routed. The open items,
+with their figures, are in `signoff/pending`.
 
 ## Targets
 
@@ -28,19 +34,22 @@ on estimated parasitics say so.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 7.142 ns | placed WNS -0.33 ns; +0.04 ns after the trial tree (placement parasitics) | first placement, RTL `b516dbc` |
-| AXI clock | 14.284 ns, synchronous with `clk` | in the same runs, no miss | first placement |
-| uncertainty, port budgets, modes | as locked | `signoff run --early` passes sdc, constrained and exceptions in func and shift | CI early run |
+| core clock, slow corner, setup | 7.142 ns, slack >= 0 | -0.675 ns extracted (miss); +0.34 ns placed on the RTL of `0df7287` | first full pass, RTL `b516dbc` |
+| hold, slow and fast corners | slack >= 0 | +0.015 ns extracted | first full pass |
+| AXI clock | 14.284 ns, synchronous with `clk` | no aclk path fails | first full pass |
+| uncertainty, port budgets, derates, modes | as locked | sdc, constrained, exceptions and clocks pass in func and shift; port skew 0.35 ns | first full pass |
 | full scan, 8 chains | 8 chains | 8 chains of 804 flops, one lockup latch; shift simulation passes | `scripts/scan_shift.sh` on the trial tree |
 | clock gating throughout | region and register gates | 25 region gates in RTL, 85 gates after synthesis | trial synthesis |
-| outline | about 1.5:1, 50% | 1877.28 x 1232.28 um core (1.52), 50.0% at floorplan, 51.7% placed | `scripts/utilization.tcl` |
+| outline | about 1.5:1, 50% | 1877.28 x 1232.28 um core (1.52), 50.0% at floorplan, 55.3% routed | first full pass |
 | pins by side, layers, macro orientation | as required | passes | `make check-floorplan` |
-| static IR drop | 3% per rail (block share 1.5%) | not yet measured | |
-| clock insertion delay | 2.7 ns | 3.10 ns (miss) | trial tree, placement parasitics |
-| idle power | 15% of full load | 28.8% (miss) | trial tree, placement parasitics |
+| static IR drop | 3% per rail, block share 1.5% | 0.056% (0.67 mV) with feeds at the chip's strap crossings | first full pass |
+| DRC, LVS | clean | clean (SRAMs as the kit's black boxes) | first full pass |
+| clock insertion delay | 2.7 ns | 3.10 ns on the trial tree (miss, placement parasitics); not yet measured on the routed tree | trial tree |
+| idle power | 15% of full load | 28.8% on the trial tree, 20.4% with the RTL of `0df7287` (misses, placement parasitics) | trial tree |
+| full-load power | | 33.1 mW, workload stream, extracted | first full pass |
 | latency | 15 cycles | 13 | bench workload run |
 | frame interval | 32 cycles | 32 | bench workload run |
-| sign-off | SIGNOFF PASS | not run on a routed layout | |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 4 checks and record | first full pass |
 | revision B | all of the above | not started | |
 
 ## Tools
@@ -70,7 +79,8 @@ The project needs these tools as installed on the build machine:
 
 ## Use
 
-    make                 # synthesis through the trial clock tree, reports and picture
+    make                 # the flow to GDS, the hand-off views, reports and picture
+    make signoff         # the flow, then signoff run and the project's own checks
     make ci-flow         # through global placement, with the flow's checks
     make check-floorplan # floorplan and scan targets on the placed design
     scripts/ci.sh        # the test command that CI runs
