@@ -414,8 +414,10 @@ Clock gating and power
 Clock gating has two levels. A coarse gate for each region (each lane, the
 clustering core, the classifiers, the output, the AXI side) is enabled by that
 region's activity. Fine gates from synthesis sit on register enables. All are
-``sg13g2_slgcp_1``, with the test enable on ``scan_en``. With null frames only
-the input registers, the frame counters and the clock trunk toggle. Idle power
+``sg13g2_slgcp_1``, with the test enable on ``scan_en``. Each lane's input
+register loads only a crystal with non-zero energy, so with null frames only
+the input control registers, the frame counters and the clock trunk toggle.
+Idle power
 (null frames, standard cells and macros) must stay at or below 15% of
 full-load standard-cell power.
 

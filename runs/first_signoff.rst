@@ -48,3 +48,44 @@ Diagnosis and what follows:
 Not run in this pass: the project's own checks on the routed database
 (clock insertion, idle power, scan shift, four-state simulation, TopMetal2
 spacing), because the flow moved on to the new RTL before they were run.
+
+The RTL round that followed
+---------------------------
+
+The RTL of ``0df7287`` answers the failing paths and the idle power of this
+pass. Synthesized and placed by the flow of that time (slow corner, 5% OCV,
+ideal clocks, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - worst setup slack, register to register
+     - -0.33 ns
+     - +0.57 ns
+   * - worst setup slack, all paths
+     - -0.33 ns
+     - +0.34 ns
+   * - cells, without buffers and ties
+     - 37,822
+     - 37,098
+   * - flops on the bare clock
+     - 253
+     - 42
+   * - idle over full load, no clock tree
+     - 20.1%
+     - 5.6%
+   * - idle over full load, old trial tree
+     - 28.8%
+     - 20.4%
+
+Idle power now rests on the clock tree: with the old trial tree, 5.9 mW of
+the 7.1 mW idle is the tree's trunk to the 106 gates, the 42 ungated flops
+and the nine SRAM clocks. After that tree, the new lane input-register gates
+miss by 0.04 ns, because the energy pins reach them through a 14-bit OR while
+the gate's clock arrives about 0.8 ns before its flops'. Both are for the
+clock tree rework. The bench does not catch a change of the compaction's
+bypass condition (``end_count < 2`` to ``< 1``), which only a random
+comparison against the old RTL did; this is listed as a bench weakness.
