@@ -7,9 +7,6 @@ VARIANT ?= base
 RESULTS = $(WORK)/results/ihp-sg13g2/clf/$(VARIANT)
 REPORTS = $(WORK)/reports/ihp-sg13g2/clf/$(VARIANT)
 LOGS = $(WORK)/logs/ihp-sg13g2/clf/$(VARIANT)
-VIEWS ?= build/views
-ROUTE_SETUP_LIMIT ?= -0.1
-SIGNOFF_OUT ?= build/signoff/clf
 
 RTL ?= $(shell python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("design.json"))["files"] for f in glob.glob(p))))')
 
@@ -96,13 +93,18 @@ $(RESULTS)/.grt-$(GRT_KEY): | $(RESULTS)/.cts-$(CTS_KEY)
 	touch $@
 
 # Detailed routing starts only from a global route without overflow (the
-# router stops on any) and with setup slack above ROUTE_SETUP_LIMIT.
+# router stops on any) and with setup slack above ROUTE_SETUP_LIMIT. A run
+# that ends its iterations with violations left stops the flow too.
+ROUTE_SETUP_LIMIT ?= -0.1
 $(RESULTS)/.route-$(ROUTE_KEY): | $(RESULTS)/.grt-$(GRT_KEY)
 	rm -f $(RESULTS)/.route-*
 	$(PYTHON_EXE) -c 'import json, sys; slack = json.load(open(sys.argv[1]))["globalroute__timing__setup__ws"]; \
 	  print(f"setup slack at global route {slack:.3f} ns, limit {sys.argv[2]} ns"); sys.exit(slack < float(sys.argv[2]))' \
 	  $(LOGS)/5_1_grt.json $(ROUTE_SETUP_LIMIT)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	$(PYTHON_EXE) -c 'import json, sys; left = json.load(open(sys.argv[1]))["detailedroute__route__drc_errors"]; \
+	  print(f"router violations left {left}"); sys.exit(left > 0)' $(LOGS)/5_2_route.json
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(RESULTS)/.final-$(FINAL_KEY): | $(RESULTS)/.route-$(ROUTE_KEY)
@@ -111,6 +113,7 @@ $(RESULTS)/.final-$(FINAL_KEY): | $(RESULTS)/.route-$(ROUTE_KEY)
 	touch $@
 
 # hand-off views for the chip top
+VIEWS ?= build/views
 views: final
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/clf.gds
@@ -127,11 +130,14 @@ views: final
 
 # sign-off
 # The command's verdict and the project's own checks are both reported,
-# and the target fails if either fails.
+# and the target fails if either fails. The checks are called through
+# SUBMAKE rather than $(MAKE), so that make -n only prints these lines.
+SIGNOFF_OUT ?= build/signoff/clf
+SUBMAKE = make --no-print-directory NUM_CORES=$(NUM_CORES) VARIANT=$(VARIANT)
 signoff: final
 	status=0; \
 	signoff run signoff/clf.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(SUBMAKE) checks || status=1; \
 	exit $$status
 
 # own checks
@@ -139,7 +145,7 @@ checks:
 	status=0; \
 	for check in xcheck scan utilization clock power tm2; do \
 	  echo "=== check-$$check"; \
-	  $(MAKE) --no-print-directory check-$$check || { status=1; echo "=== check-$$check FAILED"; }; \
+	  $(SUBMAKE) check-$$check || { status=1; echo "=== check-$$check FAILED"; }; \
 	done; \
 	exit $$status
 
@@ -218,7 +224,7 @@ check-floorplan: place
 # functional timing at the slow and fast corners, with the worst paths into
 # the banks
 timing-report: final
-	for stage in 3_place 4_cts 5_1_grt 6_final; do \
+	for stage in 3_place 4_cts 6_final; do \
 	  $(ORFS) run RUN_SCRIPT=flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_$$stage \
 	    REPORT_STAGE=$$stage REPORT_SDC=constraints/clf_func.sdc || exit 1; \
 	done

@@ -5,5 +5,5 @@ source constraints/clf_func.sdc
 
 # Routed wires come out longer than the flow's estimates, and the banks'
 # input tables end at 0.6 ns, so the flow repairs to a tighter slew than
-# Liberty's.
-set_max_transition 0.5 [current_design]
+# Liberty's. At 0.5 ns some bank inputs still routed to 0.64 ns.
+set_max_transition 0.4 [current_design]

@@ -3,7 +3,7 @@
 # copy: a branch buffer, then a leaf driver (a fine gate copy or a leaf
 # buffer). A leaf holds at most seven registers, so that each lane's read
 # registers leave room on their leaves for revision B's flops. A fine gate
-# copy holds at most six within 36 um, which keeps the clock slew at a
+# copy holds at most five within 36 um, which keeps the clock slew at a
 # register under 150 ps at the typical corner behind a gate of drive 1. A
 # copy drives at most four branch buffers within 140 um, about 40 fF with
 # their wire.
@@ -11,7 +11,7 @@ export PRE_CTS_TCL = flow/clock_tree.tcl
 export CLOCK_LEAF_BUFFER = sg13g2_buf_2
 export CLOCK_LEAF_SIZE = 7
 export CLOCK_LEAF_SPAN = 60
-export CLOCK_GATE_LEAF_SIZE = 6
+export CLOCK_GATE_LEAF_SIZE = 5
 export CLOCK_GATE_LEAF_SPAN = 36
 export CLOCK_BRANCH_BUFFER = sg13g2_buf_4
 export CLOCK_BRANCH_SIZE = 8
@@ -22,12 +22,17 @@ export CLOCK_REGION_SPAN = 140
 # trunk
 # The tree builder joins each clock port to the gate copies, the heads of
 # the free registers and the macros. Liberty's fanout limit of 8 binds here
-# too. The trunk runs in idle, so it is built of sg13g2_buf_8, which is
-# 0.08 ns slower than sg13g2_buf_16 at half the power.
+# too. The trunk runs in idle, so it is built of sg13g2_buf_8, which cost
+# 0.08 ns of insertion delay against sg13g2_buf_16 and half the power per
+# buffer.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 200 \
   -distance_between_buffers 400 -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16 -repair_clock_nets
 
 # balance
+# aclk is delayed at its root by steps of one delay cell until its mean
+# arrival is within half a step of clk's. A leaf that is clocked more than
+# CLOCK_EARLY_LIMIT ahead of its clock's mean gets the longest of the delay
+# cells (slow-corner delays in ns) that does not overshoot.
 export ACLK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export ACLK_DELAY_STEP = 0.66
 export CLOCK_EARLY_LIMIT = 0.15

@@ -6,6 +6,13 @@ set ::leaf [list $::env(CLOCK_LEAF_SIZE) [expr {int($::env(CLOCK_LEAF_SPAN) * $d
 set ::gate_leaf [list $::env(CLOCK_GATE_LEAF_SIZE) [expr {int($::env(CLOCK_GATE_LEAF_SPAN) * $dbu)}]]
 set ::branch [list $::env(CLOCK_BRANCH_SIZE) [expr {int($::env(CLOCK_BRANCH_SPAN) * $dbu)}]]
 set ::region [list $::env(CLOCK_REGION_SIZE) [expr {int($::env(CLOCK_REGION_SPAN) * $dbu)}]]
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -30,8 +37,23 @@ proc points {iterms} {
   return [lmap iterm $iterms {concat [center [$iterm getInst]] [list $iterm]}]
 }
 
-# groups of at most size loads within a square of the given side, halved
-# along the longer side
+# whether the box around some points covers part of a macro
+proc on_macro {xs ys} {
+  set left [tcl::mathfunc::min {*}$xs]
+  set right [tcl::mathfunc::max {*}$xs]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set top [tcl::mathfunc::max {*}$ys]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$left < $x1 && $x0 < $right && $bottom < $y1 && $y0 < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# groups of at most size loads within a square of the given side and clear
+# of macros, halved along the longer side
 proc split_groups {points size span} {
   set count [llength $points]
   if {$count == 0} {
@@ -41,7 +63,7 @@ proc split_groups {points size span} {
   set ys [lmap point $points {lindex $point 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$count <= $size && max($width, $height) <= $span} {
+  if {$count <= $size && max($width, $height) <= $span && ![on_macro $xs $ys]} {
     return [list $points]
   }
   set groups [expr {max(2, ($count + $size - 1) / $size)}]
@@ -51,6 +73,9 @@ proc split_groups {points size span} {
     [split_groups [lrange $sorted $first end] $size $span]]
 }
 
+# A group's driver goes to the load nearest the group's centre. The centre
+# itself can fall on a macro between loads, and the legalizer would then
+# move the driver past the macro.
 proc centroid {group} {
   set x 0
   set y 0
@@ -58,7 +83,16 @@ proc centroid {group} {
     incr x [lindex $point 0]
     incr y [lindex $point 1]
   }
-  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+  set x [expr {$x / [llength $group]}]
+  set y [expr {$y / [llength $group]}]
+  set nearest [lindex $group 0]
+  foreach point $group {
+    if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <
+        abs([lindex $nearest 0] - $x) + abs([lindex $nearest 1] - $y)} {
+      set nearest $point
+    }
+  }
+  return [lrange $nearest 0 1]
 }
 
 proc new_net {name} {

@@ -34,8 +34,7 @@ while {[mean_arrival clk] - [mean_arrival aclk] > $::env(ACLK_DELAY_STEP) / 2} {
 # early leaves
 # A leaf whose registers are all clocked well before the mean gets a delay
 # cell ahead of its driver. This keeps the registers at the ports within
-# their skew limit and saves hold buffers. The cells are tried from the
-# longest delay that does not overshoot.
+# their skew limit and saves hold buffers.
 set added 0
 foreach clock {clk aclk} {
   set earliest [expr {[mean_arrival $clock] - $::env(CLOCK_EARLY_LIMIT)}]

@@ -11,9 +11,6 @@ read_sdc $::env(REPORT_SDC)
 # The final layout is extracted with the flow's nominal rules, which sign-off
 # spreads by corner, so these figures are a guide only.
 switch -glob $::env(REPORT_STAGE) {
-  5_* {
-    estimate_parasitics -global_routing
-  }
   6_* {
     read_spef $::env(RESULTS_DIR)/6_final.spef
   }
