@@ -15,8 +15,9 @@ ifdef N_CLASSIFIERS
 TOP_PARAMS = VERILOG_TOP_PARAMS="N_CLASSIFIERS $(N_CLASSIFIERS)"
 endif
 
-ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-  WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(RTL)" $(TOP_PARAMS)
+ORFS_FOR = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(WORK) FLOW_VARIANT=$(1) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(2)"
+ORFS = $(call ORFS_FOR,$(VARIANT),$(RTL)) $(TOP_PARAMS)
 PYTHON_EXE ?= python3
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -46,20 +47,42 @@ GRT_KEY := $(call chain,$(CTS_KEY),$(GRT_INPUTS))
 ROUTE_KEY := $(call chain,$(GRT_KEY),$(ROUTE_INPUTS))
 FINAL_KEY := $(call chain,$(ROUTE_KEY),$(FINAL_INPUTS))
 
+# revision B
+# Its synthesis key follows revision A's and the RTL part of the patches in
+# eco/, so that a change of the bench patch alone leaves the ECO standing.
+REVB_SRC = build/revb/src
+REVB_RTL = $(patsubst rtl/%,$(REVB_SRC)/rtl/%,$(RTL))
+REVB_RESULTS = $(WORK)/results/ihp-sg13g2/clf/revb
+REVB_REPORTS = $(WORK)/reports/ihp-sg13g2/clf/revb
+REVB_LOGS = $(WORK)/logs/ihp-sg13g2/clf/revb
+BASE_RESULTS = $(WORK)/results/ihp-sg13g2/clf/base
+ECO_INPUTS = flow/eco_revb.tcl
+REVB_SYNTH_KEY := $(shell (echo $(SYNTH_KEY); awk '/^--- /{keep = 0} /^\+\+\+ b\/rtl\//{keep = 1} keep' /dev/null eco/*.patch) | \
+  sha256sum | cut -c1-16)
+ECO_KEY := $(call chain,$(FINAL_KEY) $(REVB_SYNTH_KEY),$(ECO_INPUTS))
+REVB_FINAL_KEY := $(ECO_KEY)
+
 .PHONY: all synth floorplan gpl place cts grt route final views signoff ci ci-flow placed-odb \
   check-floorplan timing-report clock-report picture cell-counts clean-flow \
-  checks check-xcheck check-scan check-utilization check-clock check-power check-tm2 check-cases
+  checks check-xcheck check-scan check-utilization check-clock check-power check-tm2 check-cases \
+  revb-sources eco
 
 all: final views check-floorplan timing-report clock-report picture
 
+ifeq ($(VARIANT),revb)
+synth: $(REVB_RESULTS)/.synth-$(REVB_SYNTH_KEY)
+final: $(REVB_RESULTS)/.final-$(REVB_FINAL_KEY)
+else
 synth: $(RESULTS)/.synth-$(SYNTH_KEY)
+final: $(RESULTS)/.final-$(FINAL_KEY)
+endif
+eco: $(REVB_RESULTS)/.eco-$(ECO_KEY)
 floorplan: $(RESULTS)/.floorplan-$(FLOORPLAN_KEY)
 gpl: $(RESULTS)/.gpl-$(GPL_KEY)
 place: $(RESULTS)/.place-$(PLACE_KEY)
 cts: $(RESULTS)/.cts-$(CTS_KEY)
 grt: $(RESULTS)/.grt-$(GRT_KEY)
 route: $(RESULTS)/.route-$(ROUTE_KEY)
-final: $(RESULTS)/.final-$(FINAL_KEY)
 
 # stages
 $(RESULTS)/.synth-$(SYNTH_KEY):
@@ -197,6 +220,16 @@ check-cases:
 	  env ODB=build/checks/cases/dense.odb openroad -no_init -no_splash -exit scripts/utilization.tcl
 	$(CASES)/expect_fail.sh 'unknown control output samples [1-9]' \
 	  scripts/xcheck.sh netlist $(CASES)/xcheck/clf_unreset.v
+
+# revision B sources
+# The ECO's RTL and bench changes are patches in eco/, applied to a copy of
+# the sources, so that revision A's sources stay frozen.
+REVB_SRC = build/revb/src
+revb-sources:
+	rm -rf $(REVB_SRC)
+	mkdir -p $(REVB_SRC)
+	cp -r rtl model tb $(REVB_SRC)/
+	for patch in eco/*.patch; do patch -s -d $(REVB_SRC) -p1 < $$patch || exit 1; done
 
 # landing checks
 ci:

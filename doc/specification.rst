@@ -461,16 +461,35 @@ centre gap must be at least 200 um, because it holds the 121 north pins, the
 clock trunks and the AXI logic.
 
 The height comes from 50% utilization, which counts the standard cells after
-scan insertion and the macros over the core. The outline was fixed with
+scan insertion and the macros over the core. The outline was first set with
 716,200 um2 of cells and 445,400 um2 of macros (nine of 416.64 x 118.78 um).
 At 50% these need 2.32 mm2, which is 1237.5 um at this width, and the core is
-rounded down to 326 rows (1232.28 um, 50.2%). The floorplan database of commit
-0ca424e holds 1,149,926 um2 of cells and macros (50%), and its trial placement
-holds 1,197,275 um2 (52%) after buffering and resizing, as reported by
-``report_design_area``. The outline is fixed at RTL freeze from the frozen
-netlist's area. If that area would move the aspect ratio far from 1.5, the
-strips are rearranged (three on each of the north and south edges and two on
-the west edge) rather than the utilization changed.
+rounded down to 326 rows (1232.28 um).
+
+The outline was confirmed at RTL freeze from the frozen netlist (the RTL of
+commit 0df7287). After scan insertion its standard cells take 704,690 um2,
+which with the macros gives 1,150,086 um2, or 49.7% of the 2,313,335 um2 core,
+as ``report_design_area`` gives it on the floorplan database. The outline
+therefore stays as it was.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - figure
+     - core
+     - die
+   * - width (um)
+     - 1877.28
+     - 1886.88
+   * - height (um)
+     - 1232.28
+     - 1247.40
+   * - area (um2)
+     - 2,313,335
+     - 2,353,694
+   * - width over height
+     - 1.52
+     - 1.51
 
 Macros
 ~~~~~~

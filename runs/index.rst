@@ -64,7 +64,6 @@ are estimated from placement or global routing, as the column says.
      - 0
      - 0
      - 58% utilization
-
    * - first full pass
      - ``b516dbc``
      - ``785f00f``, in progress
@@ -76,6 +75,17 @@ are estimated from placement or global routing, as the column says.
      - 0
      - 0 (DRC deck)
      - 55.3% utilization
+   * - second full pass
+     - ``0df7287``
+     - ``96dbbc5``
+     - GDS and full sign-off
+     - extracted
+     - +0.160
+     - 0.00
+     - +0.023
+     - 0
+     - 0 (DRC deck)
+     - 57.4% utilization
 
 Records
 -------
@@ -86,3 +96,4 @@ Records
    first_placement
    trial_route
    first_signoff
+   second_pass

@@ -29,7 +29,7 @@ step() {
   tail -n 30 "build/ci/$name.log"
 }
 
-step function signoff run signoff/clf.toml --only lock,design,bench,mutants --out build/ci/function -j 12
+step function signoff run signoff/clf.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 12
 step flow make ci-flow
 step early signoff run signoff/clf.toml --early build/flow/results/ihp-sg13g2/clf/base/3_3_place_gp.odb --out build/ci/early -j 12
 step floorplan make check-floorplan

@@ -11,46 +11,60 @@ dead-crystal mask, follows as an ECO.
 
 ![Routed block](runs/clf_routed.png)
 
-The picture is the first routed layout (runs, first full pass): banks 0 to 3
-along the north edge, banks 7 to 4 along the south edge, bank 8 on the east
-edge, crystal stream pins on the west edge, link pins on the east, and the
+The picture is the routed layout of the second full pass: banks 0 to 3 along
+the north edge, banks 7 to 4 along the south edge, bank 8 on the east edge,
+crystal stream pins on the west edge, link pins on the east, and the
 TopMetal1 supply straps across the die.
 
 ## Status
 
-The block is **not signed off**. A second full pass on the RTL of `0df7287` with the reworked clock tree (flow of this commit) passed every sign-off check but record (runs/signoff.csv not yet written): setup +0.160 ns, hold +0.023 ns, clock insertion 2.47 ns, idle power 13.6%, DRC and LVS clean, all six own checks passing. Its run record is still to be written. The first pass is described below. The first full pass (RTL of `b516dbc`)
-reached a routed GDS, and `signoff run signoff/clf.toml` gave SIGNOFF FAIL
-with 25 checks passed, among them DRC, LVS, routing, antennas, gate
-simulation, equivalence and the drop. It failed setup slack (-0.675 ns),
-bank input slew, structure (since answered in the configuration) and rtl
-(the RTL moved on during the run). The RTL of `0df7287` restructures the
-failing paths and cuts idle power, and is not yet routed. The open items,
-with their figures, are in `signoff/pending`.
+Revision A is **not yet signed off**. The second full pass (RTL of `0df7287`,
+flow of `96dbbc5`) passed every sign-off check but record, because
+`runs/signoff.csv` had not been written, and all six of the project's own
+checks passed. Revision B is in progress. The open items, with their figures,
+are in `signoff/pending`, and the runs are in `runs/`.
+
+## RTL freeze
+
+The RTL of revision A is frozen at commit `0df7287`. Later changes to `rtl/`
+need a reason from a report, a review or a failing test. Revision B changes
+the RTL only through the patch in `eco/`, applied to a copy.
+
+| figure at freeze | value |
+|---|---|
+| standard cells after scan insertion | 704,690 um2 (floorplan database) |
+| macros, nine banks | 445,396 um2 |
+| core | 1877.28 x 1232.28 um, 2,313,335 um2, ratio 1.52 |
+| die | 1886.88 x 1247.40 um, 2,353,694 um2, ratio 1.51 |
+| utilization at the floorplan | 49.7% |
+
+The die area is held by a goal in `signoff/clf.toml`.
 
 ## Targets
 
-Figures come from the run named beside them (see `runs/`). Figures that rest
-on estimated parasitics say so.
+Figures come from the run named beside them (see `runs/`). Timing is from
+sign-off with extracted parasitics, 5% derates and the specification's
+uncertainty.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, slow corner, setup | 7.142 ns, slack >= 0 | -0.675 ns extracted (miss); +0.34 ns placed on the RTL of `0df7287` | first full pass, RTL `b516dbc` |
-| hold, slow and fast corners | slack >= 0 | +0.015 ns extracted | first full pass |
-| AXI clock | 14.284 ns, synchronous with `clk` | no aclk path fails | first full pass |
-| uncertainty, port budgets, derates, modes | as locked | sdc, constrained, exceptions and clocks pass in func and shift; port skew 0.35 ns | first full pass |
-| full scan, 8 chains | 8 chains | 8 chains of 804 flops, one lockup latch; shift simulation passes | `scripts/scan_shift.sh` on the trial tree |
-| clock gating throughout | region and register gates | 25 region gates in RTL, 85 gates after synthesis | trial synthesis |
-| outline | about 1.5:1, 50% | 1877.28 x 1232.28 um core (1.52), 50.0% at floorplan, 55.3% routed | first full pass |
+| core clock, setup, slow corner | 7.142 ns, slack >= 0 | +0.160 ns (registers to registers +0.491 ns) | second full pass |
+| hold, every corner | slack >= 0 | +0.023 ns fast, +0.046 ns slow; bank inputs +0.037 ns fast, +0.131 ns slow | second full pass |
+| AXI clock | 14.284 ns, synchronous with `clk` | met in every mode and corner | second full pass |
+| uncertainty, port budgets, derates, modes | as locked | sdc, constrained, exceptions and clocks pass in `func` and `shift`; port skew 0.349 ns | second full pass |
+| full scan, 8 chains | 8 chains | 8 chains of 831 or 832 flops, one lockup latch; shift simulation passes | second full pass, `scripts/scan_shift.sh` |
+| clock gating throughout | region and register gates | 25 region gates in RTL, cloned in the tree; fine gates from synthesis | second full pass |
+| outline | about 1.5:1, 50% | 1.52, 49.7% at the floorplan, 53.7% placed, 57.4% routed | second full pass |
 | pins by side, layers, macro orientation | as required | passes | `make check-floorplan` |
-| static IR drop | 3% per rail, block share 1.5% | 0.056% (0.67 mV) with feeds at the chip's strap crossings | first full pass |
-| DRC, LVS | clean | clean (SRAMs as the kit's black boxes) | first full pass |
-| clock insertion delay | 2.7 ns | 3.10 ns on the trial tree (miss, placement parasitics); not yet measured on the routed tree | trial tree |
-| idle power | 15% of full load | 28.8% on the trial tree, 20.4% with the RTL of `0df7287` (misses, placement parasitics) | trial tree |
-| full-load power | | 33.1 mW, workload stream, extracted | first full pass |
+| static IR drop | 3% per rail, block share 1.5% | 0.059% (0.70 mV) with feeds at the chip's strap crossings | second full pass |
+| DRC, LVS | clean | clean (SRAMs as the kit's black boxes) | second full pass |
+| clock insertion delay | 2.7 ns | 2.470 ns slow; clock-pin slew 144.5 ps against 150 ps | second full pass, `scripts/clock_insertion.sh` |
+| idle power | 15% of full load | 13.57% (4.22 mW over 31.10 mW) | second full pass, `scripts/idle_power.sh` |
+| full-load power | | 32.1 mW over the workload stream | second full pass |
 | latency | 15 cycles | 13 | bench workload run |
 | frame interval | 32 cycles | 32 | bench workload run |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 4 checks and record | first full pass |
-| revision B | all of the above | not started | |
+| sign-off | SIGNOFF PASS | every check passed but record | second full pass |
+| revision B | all of the above | in progress | |
 
 ## Tools
 
@@ -69,6 +83,8 @@ The project needs these tools as installed on the build machine:
 | `rtl/` | the RTL, one module per file, top `clf` |
 | `model/` | the reference model used by the bench, and the seed-count search |
 | `tb/` | the self-checking testbench, twelve runs |
+| `eco/` | revision B's changes to the RTL and the bench, as patches |
+| `designs/` | the design description of revision B |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's copy |
 | `flow/` | the flow's settings and Tcl hooks (floorplan, macros, pins, grid, scan, clock) |
 | `scripts/` | the project's own checks and the CI script |
