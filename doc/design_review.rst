@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each looking for one kind of failure (ordinary
 operation, limits and errors, budgets). A second review of the plan added the
-cases DR-11 to DR-15. Each row gives the failing case, its severity, the fix
+cases DR-11 to DR-15, and a review of the revision B plan added DR-16 to
+DR-20. Each row gives the failing case, its severity, the fix
 that the specification carries, and the test or run that covers it. Bench runs
 are named by their plusargs.
 
@@ -133,3 +134,48 @@ are named by their plusargs.
      - Internal resets are asserted by clocked flops, and the receiving side
        is blocked before the sender's toggle and payload are cleared.
      - ``test=reset_axi`` (no register changes to an unwritten value)
+   * - DR-16
+     - The revision B flop on a read register's leaf keeps the previous
+       word's spare bit when the lane's next crystal has zero energy, because
+       that gate opens only after a bank read. A dead crystal then passes, or
+       a live one is zeroed. A flop on the window flag's leaf would be a
+       ninth load if that leaf were full.
+     - high
+     - The flop is clocked with the window flag on the lane clock, and every
+       leaf of the tree holds at most seven registers, so the leaf has room.
+     - ``test=edges`` of revision B (a lone dead crystal in each lane, and
+       dead crystals over live ones), equivalence of the ECO netlist with the
+       revision B RTL, and the fanout items of the revision B sign-off run
+   * - DR-17
+     - A new sink on a frozen leaf delays every register on it by about 13
+       to 27 ps at the slow corner, which can break hold paths that revision
+       A left near zero.
+     - medium
+     - Hold is judged again at both corners on the revision B database, and
+       the ECO repairs what fails on the new nets.
+     - slack items of the revision B sign-off run
+   * - DR-18
+     - If revision A dropped the unused bit 31 of a read register, revision B
+       would need a new flop at the bank pin inside the read path's budget.
+     - medium
+     - All 32 bits of each read register are kept, because the memory engine
+       reads bank words back over AXI from it.
+     - ``test=bank`` (read-back of every bank word, spare bits included), and
+       the ECO, which finds each lane's bit 31 register in the revision A
+       database
+   * - DR-19
+     - The ECO may need delay cells, reset and scan hookup and legalization
+       moves beyond eight flops and eight gates, with no count against the
+       limit of 400 cells.
+     - low
+     - The ECO script counts the cells it adds and moves, and sign-off's
+       frozen check gives the same figures.
+     - frozen items and the ``eco_cells`` goal of the revision B sign-off run
+   * - DR-20
+     - A calibration set written for revision A with spare bits set masks
+       crystals when loaded into revision B.
+     - low
+     - The interface asks for the spare bit to be written 0 unless the
+       crystal is to be masked. Revision A ignores it.
+     - ``test=workload`` of revision A, whose random spare bits must change
+       nothing

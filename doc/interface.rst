@@ -183,6 +183,12 @@ A bank access is served only while ``STATUS.IDLE`` is 1, and is otherwise
 answered SLVERR with no change (read data 0). A bank write uses ``wstrb`` as
 a byte mask. The banks are not cleared by any reset.
 
+Bit 31 of a calibration word is the spare bit. Revision A stores it and reads
+it back with no other effect. Revision B reads a set spare bit as a dead
+crystal and forces that crystal's calibrated energy to 0 (specification,
+Revision B), so calibration sets written for revision A must have the bit
+clear unless the crystal is meant to be masked.
+
 AXI behaviour
 -------------
 

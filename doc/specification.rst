@@ -104,7 +104,7 @@ phase bins.
      - unsigned half width of the time window
    * - 31
      - spare
-     - read back over AXI, with no function in revision A
+     - dead-crystal mask in revision B, with no function in revision A
 
 For a crystal with energy E and time T, the corrected time is the signed
 difference ``t = T - offset`` (range -1023 to 1023). The calibrated energy is
@@ -724,8 +724,11 @@ The only clock gate cell is ``sg13g2_slgcp_1``, which takes 0.36 ns into
 39 fF but 0.72 ns into 120 fF at the slow corner. Each region gate is
 therefore cloned at the second-to-last buffer level, and every clone drives at
 most about 40 fF. The trunk is budgeted segment by segment from the routed RC.
-The leaf nets of each lane's read registers keep at most 7 loads, so that the
-lane's revision B flop can join one of them without a new leaf.
+Every leaf that is not a fine gate copy drives at most seven registers, so
+that each lane's revision B flop can join the leaf of the lane's window flag
+without a new leaf or a ninth load. The read registers of a lane are behind a
+gate that opens only after a bank read, so the revision B flop must not join
+their leaves (Revision B).
 
 The ``aclk`` tree serves the AXI slave (about 120 sinks) and is balanced
 against ``clk``, so that the handshakes between the two clocks, which are
@@ -919,3 +922,34 @@ Long wires
 
 The bank address of S2 travels the same 1.8 mm from the input stage to banks 3
 and 4, and it must also meet the banks' setup.
+
+Revision B
+----------
+
+Revision B adds the dead-crystal mask. A calibration word whose spare bit is
+set marks its crystal as dead in that phase bin, and the crystal's calibrated
+energy is then 0 whatever its energy, time and window (Calibration). A dead
+crystal is therefore never a seed, adds nothing to a cluster sum or to the
+frame sum, and counts as 0 in the neighbour comparison. The spare bit is still
+written and read back over AXI as in revision A, and no register, port or
+timing changes. The mask belongs to one calibration word, that is to one
+crystal in one phase bin, so a crystal that is dead in every phase bin needs
+its spare bit set in all eight of its words. Because the masked energy is 0,
+a dead crystal also never makes its row read bank 8.
+
+The spare bit leaves the read register at S3 into one flop per lane, which
+sits beside the window flag at S4. Revision A keeps all 32 bits of each read
+register, because the memory engine reads a bank word back over AXI from it.
+The new flop is clocked with the window flag, every cycle that the lane
+clock runs. A flop on the read register's own gated clock would keep the
+previous word's mask when the next crystal of the lane has zero energy, and
+would then judge a crystal by another crystal's spare bit. The window flag and the mask flag are
+combined before they meet the threshold compare, so that the mask adds no gate
+to the adder and compare path of S4 and S5, and the latency stays 13 cycles.
+That is eight flops and eight gates.
+
+Revision B is built as an ECO on revision A's routed database, with the clock
+tree, the macros and the pins frozen and at most 400 cells added or moved.
+Each new flop joins the clock leaf of its lane's window flag, which has room
+for one more register (Clock structure), and an existing scan chain next to a
+flop of the same lane.
