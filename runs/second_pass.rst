@@ -27,6 +27,19 @@ rows written for the first pass). Those rows were removed after the run.
     OPEN  record       0 of 1 items passed
     SIGNOFF FAIL clf (not signed off): 26 passed; failed: rtl, slack, electrical; open: record
 
+Rebuilt from a clean checkout
+-----------------------------
+
+A fresh clone of commit ``96dbbc5`` with an empty build folder then ran
+``make signoff`` with 8 threads in 78 minutes (43 for the flow, 28 for the
+sign-off run and 7 for the own checks), and the make exited with status 0.
+Its DEF and netlist are byte for byte those of the first build, and only the
+GDS differs, in its time stamps. The sign-off run gave::
+
+    SIGNOFF OPEN clf (not signed off): 29 passed; open: record; not applicable: frozen, rebuilt, levels, faults
+
+and all six own checks passed with the figures below.
+
 Timing
 ------
 
@@ -121,5 +134,9 @@ The hold margins are thin: +0.023 ns at the fast corner inside the block and
 +0.037 ns at the bank pins. The clock-pin slew is within 6 ps of the 150 ps
 limit. Neither has a margin for the revision B ECO, which must keep both.
 The abstract LEF that the views write carries no antenna data for the block's
-pins. The run recorded no figures, because ``--record`` was not given. The
-next run is the same flow from a clean checkout, with ``--record``.
+pins. Neither run recorded its figures, because ``--record`` was not given. A
+sign-off run of the same database with ``--record`` followed, with the
+configuration of commit ``ae1d987`` and the record's pending row removed. It
+wrote ``runs/signoff.csv`` and gave::
+
+    SIGNOFF PASS clf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

@@ -18,11 +18,12 @@ TopMetal1 supply straps across the die.
 
 ## Status
 
-Revision A is **not yet signed off**. The second full pass (RTL of `0df7287`,
-flow of `96dbbc5`) passed every sign-off check but record, because
-`runs/signoff.csv` had not been written, and all six of the project's own
-checks passed. Revision B is in progress. The open items, with their figures,
-are in `signoff/pending`, and the runs are in `runs/`.
+Revision A is **signed off**: `signoff run signoff/clf.toml` gave SIGNOFF
+PASS on the second full pass (RTL of `0df7287`, flow of `96dbbc5`), rebuilt
+from a clean checkout with identical DEF and netlist, and all six of the
+project's own checks passed (runs, second full pass). Revision B is in
+progress. Open items, with their figures, are in `signoff/pending`, and the
+runs are in `runs/`.
 
 ## RTL freeze
 
@@ -63,7 +64,7 @@ uncertainty.
 | full-load power | | 32.1 mW over the workload stream | second full pass |
 | latency | 15 cycles | 13 | bench workload run |
 | frame interval | 32 cycles | 32 | bench workload run |
-| sign-off | SIGNOFF PASS | every check passed but record | second full pass |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, revision A | second full pass |
 | revision B | all of the above | in progress | |
 
 ## Tools
