@@ -97,3 +97,4 @@ Records
    trial_route
    first_signoff
    second_pass
+   own_check_cases

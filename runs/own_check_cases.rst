@@ -1,0 +1,36 @@
+Own checks on bad inputs
+========================
+
+Each of the project's own checks was run once on an input built to fail it,
+by ``make check-cases`` on commit ``0ccda8c`` (4 s). A case passes only when
+the check exits non-zero, ends on FAIL and prints the line that names its
+reason, so that a check which cannot run does not count as a catch. All six
+failed as expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - the check's line
+   * - clock insertion (``scripts/clock_insertion.sh``)
+     - two flops behind a long chain of clock buffers
+     - ``clk func slow sinks 2 insertion 3.386 to 3.386 ns`` (over the 2.7 ns limit)
+   * - idle power (``scripts/idle_power.sh``)
+     - power reports of a design without clock gates
+     - ``idle 11.7060 mW (cells and macros) over full-load cells 24.0060 mW: 48.76 %, limit 15 %``
+   * - scan shift (``scripts/scan_shift.sh``)
+     - a netlist whose chain 3 skips one of its flops
+     - ``3  4  3`` (chain 3 reported with 4 flops, 3 measured)
+   * - TopMetal2 spacing (``scripts/tm2_spacing.py``)
+     - two wide TopMetal2 lines 4.5 um apart over 100 um
+     - ``TM2.bR violations 1``, ``at 6.000 0.000 10.500 100.000 space 4.500 um``
+   * - utilization (``scripts/utilization.tcl``)
+     - a placement of 50 cells in a 3810 um2 core
+     - ``utilization 83.33 %``, ``limits 45 to 55 %``
+   * - four-state reset (``scripts/xcheck.sh``)
+     - a netlist in which one control register has no reset
+     - ``clf_unreset: unknown control output samples 552``
+
+The cases and their generators are in ``tests/cases/``. CI runs them at every
+landing.
