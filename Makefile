@@ -65,9 +65,9 @@ REVB_FINAL_KEY := $(ECO_KEY)
 .PHONY: all synth floorplan gpl place cts grt route final views signoff ci ci-flow placed-odb \
   check-floorplan timing-report clock-report picture cell-counts clean-flow \
   checks check-xcheck check-scan check-utilization check-clock check-power check-tm2 check-cases \
-  revb-sources eco
+  revb-sources eco revb revb-views
 
-all: final views check-floorplan timing-report clock-report picture
+all: final views revb revb-views check-floorplan timing-report clock-report picture
 
 ifeq ($(VARIANT),revb)
 synth: $(REVB_RESULTS)/.synth-$(REVB_SYNTH_KEY)
@@ -136,62 +136,110 @@ $(RESULTS)/.final-$(FINAL_KEY): | $(RESULTS)/.route-$(ROUTE_KEY)
 	touch $@
 
 # hand-off views for the chip top
-VIEWS ?= build/views
+# With SIGNOFF_DIR, the folder of the level's sign-off run, the views take
+# that run's parasitics, and its timing reports, figures and power by
+# instance are handed off beside them. Without it the views are extracted
+# here, for a look before sign-off.
+VIEWS ?= build/views$(if $(filter revb,$(VARIANT)),/revb)
+SIGNOFF_DIR ?=
 views: final
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/clf.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/clf.v
 	for view in abstract parasitics sdc; do \
-	  VIEW=$$view ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) \
+	  VIEW=$$view ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) SIGNOFF_DIR=$(SIGNOFF_DIR) \
 	    $(OPENROAD) -log $(LOGS)/views_$$view.log flow/views.tcl || exit 1; \
 	done
 	for corner in slow typ fast; do \
 	  VIEW=timing CORNER=$$corner ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) \
 	    $(OPENROAD) -log $(LOGS)/views_timing_$$corner.log flow/views.tcl || exit 1; \
 	done
-	ls -l $(VIEWS)
+	if [ -n "$(SIGNOFF_DIR)" ]; then \
+	  mkdir -p $(VIEWS)/reports && \
+	  cp $(SIGNOFF_DIR)/report.json $(VIEWS)/reports/signoff.json && \
+	  cp $(SIGNOFF_DIR)/power/instances.tsv $(VIEWS)/reports/power_by_instance.tsv && \
+	  for mode in func shift; do \
+	    for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	      for check in setup hold; do \
+	        cp $(SIGNOFF_DIR)/timing/$$mode/$$corner/$$check.rpt $(VIEWS)/reports/$${check}_$${mode}_$$corner.rpt || exit 1; \
+	      done; \
+	    done; \
+	  done; \
+	fi
+	ls -lR $(VIEWS)
 
 # sign-off
-# The command's verdict and the project's own checks are both reported,
-# and the target fails if either fails. The checks are called through
-# SUBMAKE rather than $(MAKE), so that make -n only prints these lines.
+# The command's verdict and the project's own checks are both reported for
+# both revisions, and the target fails if any fails. The checks are called
+# through SUBMAKE rather than $(MAKE), so that make -n only prints these
+# lines.
 SIGNOFF_OUT ?= build/signoff/clf
-SUBMAKE = make --no-print-directory NUM_CORES=$(NUM_CORES) VARIANT=$(VARIANT)
-signoff: final
+SIGNOFF_OUT_REVB ?= build/signoff/clf_revb
+SUBMAKE = make --no-print-directory NUM_CORES=$(NUM_CORES) SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_OUT_REVB=$(SIGNOFF_OUT_REVB)
+signoff: final revb
 	status=0; \
 	signoff run signoff/clf.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
-	$(SUBMAKE) checks || status=1; \
+	$(SUBMAKE) checks VARIANT=$(VARIANT) || status=1; \
+	$(SUBMAKE) views VARIANT=$(VARIANT) SIGNOFF_DIR=$(SIGNOFF_OUT) || status=1; \
+	$(SUBMAKE) revb-sources || status=1; \
+	signoff run signoff/clf_revb.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT_REVB) || status=1; \
+	$(SUBMAKE) checks VARIANT=revb || status=1; \
+	$(SUBMAKE) views VARIANT=revb SIGNOFF_DIR=$(SIGNOFF_OUT_REVB) || status=1; \
 	exit $$status
 
+revb:
+	$(MAKE) --no-print-directory final VARIANT=revb
+
+revb-views: revb
+	$(SUBMAKE) views VARIANT=revb
+
 # own checks
+# With VARIANT=revb they judge revision B: its sources, its final database
+# and the parasitics of its own sign-off run. Its starting utilization is
+# revision A's, because the ECO keeps revision A's floorplan and placement
+# and adds its cells only after routing.
+ifeq ($(VARIANT),revb)
+DESIGN = designs/clf_revb.json
+CHECK_SOURCES = revb-sources
+CHECK_SIGNOFF_OUT = $(SIGNOFF_OUT_REVB)
+UTILIZATION_STAGE = final
+UTILIZATION_ODB = $(BASE_RESULTS)/3_place.odb
+else
+DESIGN = design.json
+CHECK_SIGNOFF_OUT = $(SIGNOFF_OUT)
+UTILIZATION_STAGE = place
+UTILIZATION_ODB = $(RESULTS)/3_place.odb
+endif
+
 checks:
 	status=0; \
 	for check in xcheck scan utilization clock power tm2; do \
 	  echo "=== check-$$check"; \
-	  $(SUBMAKE) check-$$check || { status=1; echo "=== check-$$check FAILED"; }; \
+	  $(SUBMAKE) VARIANT=$(VARIANT) check-$$check || { status=1; echo "=== check-$$check FAILED"; }; \
 	done; \
 	exit $$status
 
-check-xcheck: final
-	scripts/xcheck.sh rtl
+check-xcheck: final $(CHECK_SOURCES)
+	DESIGN=$(DESIGN) scripts/xcheck.sh rtl
 	scripts/xcheck.sh netlist $(RESULTS)/6_final.v
 
 check-scan: final
 	scripts/scan_shift.sh $(RESULTS)/6_final.odb $(REPORTS)/scan_chains.rpt
 
-check-utilization: place
-	ODB=$(RESULTS)/3_place.odb openroad -no_init -no_splash -exit scripts/utilization.tcl
+check-utilization: $(UTILIZATION_STAGE)
+	ODB=$(UTILIZATION_ODB) openroad -no_init -no_splash -exit scripts/utilization.tcl
 
 # Sign-off's parasitics are used where a sign-off run has left them.
 check-clock: final
-	spef=$(SIGNOFF_OUT)/parasitics; \
+	spef=$(CHECK_SIGNOFF_OUT)/parasitics; \
 	if [ -f $$spef/slow_1p08V_125C.spef ] && [ -f $$spef/fast_1p32V_m40C.spef ]; then \
 	  export SPEF_SLOW=$$spef/slow_1p08V_125C.spef SPEF_FAST=$$spef/fast_1p32V_m40C.spef; \
 	fi; \
 	scripts/clock_insertion.sh $(RESULTS)/6_final.odb
 
-check-power: final
-	scripts/idle_power.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+check-power: final $(CHECK_SOURCES)
+	DESIGN=$(DESIGN) scripts/idle_power.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
 
 check-tm2: final
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(RESULTS)/6_final.gds
@@ -224,12 +272,40 @@ check-cases:
 # revision B sources
 # The ECO's RTL and bench changes are patches in eco/, applied to a copy of
 # the sources, so that revision A's sources stay frozen.
-REVB_SRC = build/revb/src
 revb-sources:
 	rm -rf $(REVB_SRC)
 	mkdir -p $(REVB_SRC)
 	cp -r rtl model tb $(REVB_SRC)/
-	for patch in eco/*.patch; do patch -s -d $(REVB_SRC) -p1 < $$patch || exit 1; done
+	for patch in eco/*.patch; do patch -s -F0 -d $(REVB_SRC) -p1 < $$patch || exit 1; done
+
+# revision B stages
+# Revision B is synthesized for sign-off's equivalence check only. Its
+# layout is the ECO on revision A's routed database, which the ECO reads
+# and never writes.
+$(REVB_RESULTS)/.synth-$(REVB_SYNTH_KEY):
+	rm -f $(REVB_RESULTS)/.synth-*
+	$(MAKE) --no-print-directory revb-sources
+	$(call ORFS_FOR,revb,$(REVB_RTL)) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+ifneq ($(VARIANT),base)
+$(BASE_RESULTS)/.final-$(FINAL_KEY):
+	$(MAKE) --no-print-directory final VARIANT=base NUM_CORES=$(NUM_CORES)
+endif
+
+$(REVB_RESULTS)/.eco-$(ECO_KEY): | $(BASE_RESULTS)/.final-$(FINAL_KEY) $(REVB_RESULTS)/.synth-$(REVB_SYNTH_KEY)
+	rm -f $(REVB_RESULTS)/.eco-* $(REVB_RESULTS)/.final-*
+	ECO_START=$(BASE_RESULTS)/6_final.odb ECO_START_SDC=$(BASE_RESULTS)/6_final.sdc \
+	ECO_START_CHAINS=$(BASE_RESULTS)/scan_chains.txt \
+	  $(call ORFS_FOR,revb,$(REVB_RTL)) run RUN_SCRIPT=flow/eco_revb.tcl RUN_LOG_NAME_STEM=6_0_eco
+	touch $@
+
+# The ECO leaves 6_1_fill.odb, so only the flow's report and GDS steps
+# remain. do-finish would rebuild the variant from the start.
+$(REVB_RESULTS)/.final-$(REVB_FINAL_KEY): | $(REVB_RESULTS)/.eco-$(ECO_KEY)
+	rm -f $(REVB_RESULTS)/.final-*
+	$(call ORFS_FOR,revb,$(REVB_RTL)) do-6_report do-gds
+	touch $@
 
 # landing checks
 ci:
@@ -268,6 +344,9 @@ clock-report: cts
 
 picture: final
 	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_final.gds $(REPORTS)/clf_routed.png
+ifeq ($(VARIANT),revb)
+	$(PYTHON_EXE) flow/eco_picture.py $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(REPORTS)/clf_eco.png
+endif
 
 # trial synthesis at each classifier count
 cell-counts:

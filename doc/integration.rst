@@ -13,41 +13,43 @@ specification and the Interface document.
 Views
 -----
 
+``make signoff`` writes the views of each revision after its sign-off run,
+revision A to ``build/views`` and revision B to ``build/views/revb``. Both
+hold the files below. ``make views`` alone writes the same files with the
+flow's own extraction, for a look before sign-off.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-     - status
-   * - GDS
+   * - ``clf.gds``
      - routed layout with the SRAM layouts merged
-     - not built
-   * - LEF abstract
-     - outline, pins and obstructions
-     - not built
-   * - Liberty
-     - timing model at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-       fast (1.32 V, -40 C) corners
-     - not built
-   * - netlist
+   * - ``clf.lef``
+     - abstract: outline, pins and obstructions, the same for both revisions
+   * - ``clf.v``
      - final netlist with scan chains and clock tree
-     - not built (``make synth`` writes only the synthesized netlist, before
-       scan insertion)
-   * - SPEF
-     - extracted parasitics at each corner
-     - not built
-   * - SDC
-     - ``constraints/clf_func.sdc`` (functional) and
-       ``constraints/clf_shift.sdc`` (scan shift)
-     - committed
+   * - ``clf_slow.lib``, ``clf_typ.lib``, ``clf_fast.lib``
+     - timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+       fast (1.32 V, -40 C) corners, each written in a session of its own
+   * - ``clf_slow.spef``, ``clf_typ.spef``, ``clf_fast.spef``
+     - the parasitics of the sign-off run, at each corner
+   * - ``clf.sdc``
+     - functional constraints with the clock references resolved
+   * - ``reports/setup_*.rpt``, ``reports/hold_*.rpt``
+     - sign-off's worst paths in each mode and corner
+   * - ``reports/signoff.json``
+     - sign-off's verdict, figures and items
+   * - ``reports/power_by_instance.tsv``
+     - full-load power of every instance over the workload's stream
 
-The Makefile builds the design through placement and a trial clock tree
-(``make synth``, ``floorplan``, ``place``, ``cts``). Routing, the final
-database and the targets that write the views above do not exist yet. The
-committed constraints read the sign-off helper ``/opt/signoff/sdc.tcl`` for
-the mean clock arrival, so the SDC handed over must be written out from a
+The committed constraints read the sign-off helper ``/opt/signoff/sdc.tcl``
+for the mean clock arrival, so the SDC handed over is written out from a
 timing session with those references resolved. The SRAM has no -40 C view,
-and its -55 C view stands in at the fast corner.
+and its -55 C view stands in at the fast corner. The abstract carries no
+antenna data for the block's pins, so the chip must protect the gates that
+the block's outputs drive and check the block's inputs with the kit's
+antenna deck on the merged GDS.
 
 Outline and pins
 ----------------
@@ -170,14 +172,16 @@ Revision B
 ----------
 
 Revision B adds the dead-crystal mask to revision A. A set spare bit of a
-calibration word forces that crystal's calibrated energy to zero (see the
-specification, Calibration). It waits for the detector group's approval of
+calibration word forces that crystal's calibrated energy to zero
+(specification, Revision B). It waits for the detector group's approval of
 the masking policy, so both revisions are delivered, each with its own set of
 views. The clock tree, the macros and the pins are frozen, so both revisions
 share the outline, the pins, the supply straps and the LEF abstract, and the
-chip can take either. The netlist, Liberty, SPEF and GDS differ. Revision B
-adds one flop per lane, and the eight new flops join existing scan chains, so
-the chain lengths and the scan patterns differ between the revisions.
+chip can take either. The netlist, Liberty, SPEF and GDS differ.
 
-Revision B is built as an ECO on the routed database of revision A, which
-does not exist yet. Neither the ECO nor its views are built.
+Revision B is an ECO on revision A's routed database (``flow/eco_revb.tcl``).
+It adds 39 cells and moves none: a flop and a mask gate in each lane, and 23
+buffers that carry the spare bit from the read register to the flop. The
+eight flops join the scan chains right after the window flags of their
+lanes, so chains 0, 1, 6 and 7 grow by one to three flops, and the scan
+patterns differ between the revisions.

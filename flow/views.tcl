@@ -27,20 +27,27 @@ switch $::env(VIEW) {
     write_abstract_lef -bloat_occupied_layers $views/clf.lef
   }
   parasitics {
-    # The kit's extraction rules are nominal. Its other rule sets spread
-    # the capacitance by about 12 percent either way, which the slow and
-    # fast parasitics take on.
-    read_db $::env(ODB)
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-    write_spef $views/clf_typ.spef
-    set stream [open $views/clf_typ.spef]
-    set text [read $stream]
-    close $stream
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-      set stream [open $views/clf_$corner.spef w]
-      puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    # A sign-off run's own parasitics are handed off where they are given,
+    # so that the chip is timed on what the block was signed off with. The
+    # kit's extraction rules are nominal. Sign-off and the flow spread the
+    # capacitance by 12 percent either way for the slow and fast corners.
+    if {[info exists ::env(SIGNOFF_DIR)] && $::env(SIGNOFF_DIR) ne ""} {
+      foreach {corner name} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} {
+        file copy -force $::env(SIGNOFF_DIR)/parasitics/$name.spef $views/clf_$corner.spef
+      }
+    } else {
+      read_db $::env(ODB)
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+      write_spef $views/clf_typ.spef
+      set stream [open $views/clf_typ.spef]
+      set text [read $stream]
       close $stream
+      foreach {corner scale} {slow 1.12 fast 0.88} {
+        set stream [open $views/clf_$corner.spef w]
+        puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $stream
+      }
     }
   }
   sdc {

@@ -86,6 +86,17 @@ are estimated from placement or global routing, as the column says.
      - 0
      - 0 (DRC deck)
      - 57.4% utilization
+   * - revision B ECO
+     - ``0df7287`` with ``eco/rtl.patch``
+     - ECO on the second full pass
+     - GDS and full sign-off
+     - extracted
+     - +0.163
+     - 0.00
+     - +0.023
+     - 0
+     - 0 (DRC deck)
+     - 39 cells added
 
 Records
 -------
@@ -98,3 +109,4 @@ Records
    first_signoff
    second_pass
    own_check_cases
+   revision_b

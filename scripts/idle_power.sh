@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/idle_power.sh DATABASE.odb [SPEF]
 #        scripts/idle_power.sh --judge IDLE.power.log WORKLOAD.power.log
+# DESIGN names the design description that gives the bench (default
+# design.json).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 limit_pct=15
@@ -83,10 +85,11 @@ yosys -q -l $out/cells.log -p "read_liberty -ignore_miss_func $library; delete $
   fail "cannot build the cell models, see $out/cells.log"
 
 # testbench on the netlist
-mapfile -t bench < <(python3 -c 'import glob, json
-for pattern in json.load(open("design.json"))["bench"]["files"]:
-    print("\n".join(sorted(glob.glob(pattern))))') || fail "cannot read the bench files from design.json"
-[ ${#bench[@]} -gt 0 ] || fail "no bench files in design.json"
+description=${DESIGN:-design.json}
+mapfile -t bench < <(python3 -c 'import glob, json, sys
+for pattern in json.load(open(sys.argv[1]))["bench"]["files"]:
+    print("\n".join(sorted(glob.glob(pattern))))' "$description") || fail "cannot read the bench files from $description"
+[ ${#bench[@]} -gt 0 ] || fail "no bench files in $description"
 verilator --binary --timing --trace --trace-underscore -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL \
   --top-module power_dump -Mdir $out/obj -o power_dump \
   scripts/power_dump.sv "${bench[@]}" scripts/cells/*.v $out/cells.v \

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/xcheck.sh rtl
 #        scripts/xcheck.sh netlist FILE
+# DESIGN names the design description for rtl (default design.json).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,12 +12,13 @@ fail() {
 }
 
 mode=${1:-}
+description=${DESIGN:-design.json}
 case $mode in
   rtl)
     name=rtl
-    mapfile -t design < <(python3 -c 'import glob, json
-for pattern in json.load(open("design.json"))["files"]:
-    print("\n".join(sorted(glob.glob(pattern))))') || fail "cannot read design.json"
+    mapfile -t design < <(python3 -c 'import glob, json, sys
+for pattern in json.load(open(sys.argv[1]))["files"]:
+    print("\n".join(sorted(glob.glob(pattern))))' "$description") || fail "cannot read $description"
     ;;
   netlist)
     [ $# -eq 2 ] || fail "usage: xcheck.sh netlist FILE"

@@ -277,6 +277,10 @@ module clf_tb;
     bit background_loaded[WORDS];
     logic [23:0] map[ROWS][COLUMNS];
 
+    // complete frames whose sum edge is checked
+    bit timing = 0;
+    clf_frame timed[$];
+
     function new(clf_reference reference);
       model = reference;
       clk_cycle = 0;
@@ -684,6 +688,53 @@ module clf_tb;
       if (model.latency_frames > 0) $display("%slatency_cycles %0d", prefix, model.latency_max);
     endfunction
 
+    function automatic void note_frame();
+      if (timing && model.current != null && (timed.size() == 0 || timed[timed.size()-1] != model.current))
+        timed.push_back(model.current);
+    endfunction
+
+    // Sum edge of a complete frame from its seeds, counted from its last
+    // crystal. Row r reaches the compaction at edge 2r - 19 and row 15 at
+    // edge 10, the rows take the classifiers in order for ceil(a/N) cycles
+    // each, and the sum leaves three edges after the last classification.
+    function automatic int expected_latency(clf_outcome outcome);
+      int seeds[ROWS];
+      int free = -100;
+      int last = 10;
+      foreach (seeds[r]) seeds[r] = 0;
+      foreach (outcome.clusters[i]) seeds[outcome.clusters[i].record[30:27]]++;
+      for (int r = 0; r < ROWS; r++) begin
+        int start = r == ROWS - 1 ? 10 : 2 * r - 19;
+        if (seeds[r] == 0) continue;
+        if (start < free) start = free;
+        free = start + (seeds[r] + CLASSIFIERS - 1) / CLASSIFIERS;
+        if (free - 1 > last) last = free - 1;
+      end
+      return last + 3;
+    endfunction
+
+    // every complete frame without gaps or drops leaves its sum at that edge
+    function automatic void check_timing(string what);
+      int checked = 0;
+      int queued = 0;
+      foreach (timed[i]) begin
+        clf_frame frame = timed[i];
+        int expected;
+        if (frame.lost || !frame.sum_seen || frame.aborted || frame.chosen == null || frame.sum_flags[1] ||
+            frame.valid_cycles != FRAME_CYCLES || frame.last_cycle - frame.start_cycle != FRAME_CYCLES - 1)
+          continue;
+        expected = expected_latency(frame.chosen);
+        checked++;
+        if (expected > 13) queued++;
+        if (frame.sum_cycle - frame.last_cycle != longint'(expected))
+          miss($sformatf("%s: frame %0d sum %0d cycles after its last crystal, expected %0d", what, frame.number,
+                         frame.sum_cycle - frame.last_cycle, expected));
+      end
+      if (checked == 0) miss($sformatf("%s: no complete frame to time", what));
+      $display("note: %s: %0d complete frames timed, %0d of them with seeds queued", what, checked, queued);
+      timed.delete();
+    endfunction
+
     // 1: back-to-back realistic frames over every phase and turn bin
     task automatic run_workload();
       int frames = 96;
@@ -696,6 +747,7 @@ module clf_tb;
       load_needed();
       write_settings(64, 400);
       set_run(1);
+      timing = 1;
       stream_start_ns = longint'($realtime);
       for (int i = 0; i < frames; i++) begin
         workload_map(i % 8, between(2, 9));
@@ -709,6 +761,7 @@ module clf_tb;
       check_counters("after the workload");
       verify_registers("after the workload");
       verify_banks();
+      check_timing("workload");
       report_latency(1);
       $display("FIGURE stream_start_ns %0d", stream_start_ns);
       $display("FIGURE stream_end_ns %0d", stream_end_ns);
@@ -1297,6 +1350,39 @@ module clf_tb;
         end
     endtask
 
+    // each reset alone and both with test_mode high, which takes the pins
+    // past their synchronizers, then the first accesses after the reset
+    task automatic test_mode_resets();
+      logic [31:0] value;
+      logic [1:0] resp;
+      test_mode = 1'b1;
+      cycles(4);
+      for (int step = 0; step < 3; step++) begin
+        bit core = step != 1;
+        bit axi = step != 0;
+        logic [15:0] seed_value = core ? 16'h0 : seed_thr_shadow;
+        logic [31:0] ctrl_value = core ? 32'h0 : 32'(ctrl_shadow);
+        string where = $sformatf("test_mode, %s", core ? (axi ? "both resets" : "rst_n") : "aresetn");
+        read_expect(SEED_THR, 32'(seed_thr_shadow), OKAY, {where, ", SEED_THR before the reset"});
+        after_read_address = SEED_THR;
+        after_write_address = CRYSTAL_THR;
+        after_write_data = 32'h0155;
+        pulse_resets(core, axi, 4, 8, 1);
+        wait_transfer(read_after);
+        wait_transfer(write_after);
+        if (read_after.resp != OKAY || read_after.rdata != 32'(seed_value))
+          miss($sformatf("%s: SEED_THR %h response %0d after the reset, expected %h", where, read_after.rdata,
+                         read_after.resp, seed_value));
+        if (write_after.resp != OKAY)
+          miss($sformatf("%s: first write after the reset answered %0d", where, write_after.resp));
+        read_register(CTRL, value, resp);
+        if (value != ctrl_value || resp != OKAY)
+          miss($sformatf("%s: CTRL %h response %0d after the reset, expected %h", where, value, resp, ctrl_value));
+      end
+      test_mode = 1'b0;
+      cycles(4);
+    endtask
+
     // 5 to 8: resets in mid-traffic, one reset alone at its minimum length,
     // then both together
     task automatic run_reset(bit core);
@@ -1349,6 +1435,7 @@ module clf_tb;
         miss($sformatf("%0d reads and %0d writes in the first aclk cycle after a reset", first_reads, first_writes));
       $display("note: %0d reads and %0d writes in the first aclk cycle after a reset", first_reads, first_writes);
       $display("note: readies up at most %0d aclk edges after both reset pins are high", ready_rise_max);
+      test_mode_resets();
       check_idle_status("after the bank access resets");
       check_counters("after the resets");
       verify_registers("after the resets");
@@ -1457,6 +1544,7 @@ module clf_tb;
     // 10: frame end, the worst legal seed pattern at N = 4, then rows of four seeds
     task automatic run_pattern();
       int first_sum;
+      timing = 1;
       frame_end_case();
       fill_calibration(12'h400, 12'hFFF);
       fill_background(0, 3000);
@@ -1520,6 +1608,25 @@ module clf_tb;
       release_staged();
       wait_quiet();
       set_run(0);
+
+      // seeds of rows 13, 14 and 15 in counts that make a row find the
+      // classifiers free or still busy with the row before
+      set_run(1);
+      for (int middle = 0; middle <= 8; middle++) begin
+        int room = 8 - middle;
+        int firsts[5] = '{0, room, 0, room, room / 2};
+        int lasts[5] = '{0, room, room, 0, room - room / 2};
+        for (int i = 0; i < 5; i++) begin
+          if (room == 0 && i > 0) break;
+          clear_map();
+          end_rows(firsts[i], middle, lasts[i]);
+          stage_frame(0, 6);
+        end
+      end
+      release_staged();
+      wait_quiet();
+      set_run(0);
+      check_timing("seed patterns");
       report_latency(0);
       check_idle_status("after the seed patterns");
       check_counters("after the seed patterns");
@@ -1554,6 +1661,28 @@ module clf_tb;
         if (map[r][c] == 0 && map[r+1][c] == 0 && below(3) == 0) put_inside(r, c, between(1, lowest / 5), phase);
     endfunction
 
+    // Seeds in rows 13, 14 and 15 in the given counts: each column pair
+    // holds a seed of row 14, or seeds of rows 13 and 15, which are not
+    // neighbours.
+    function automatic void end_rows(int first, int middle, int last);
+      int odd_from = below(9);
+      int order[8];
+      for (int p = 0; p < 8; p++) order[p] = p;
+      for (int p = 7; p > 0; p--) begin
+        int q = below(p + 1);
+        int swap = order[p];
+        order[p] = order[q];
+        order[q] = swap;
+      end
+      for (int i = 0; i < 8; i++) begin
+        int p = order[i];
+        int c = 2 * p + (p >= odd_from ? 1 : 0);
+        if (i < middle) put_inside(14, c, between(3000, 16383), 0);
+        if (i >= middle && i < middle + first) put_inside(13, c, between(3000, 16383), 0);
+        if (i >= 8 - last) put_inside(15, c, between(3000, 16383), 0);
+      end
+    endfunction
+
     // 11: arithmetic and map edges
     function automatic void full_gain(int r, int c);
       cal[c % 8][2 * r + c / 8][11:0] = 12'hFFF;
@@ -1567,6 +1696,42 @@ module clf_tb;
           full_gain(r + dr, c + dc);
           put(r + dr, c + dc, dr == 0 && dc == 0 ? 16383 : (dr == 1 && dc == 1 ? last_neighbour : neighbour), 0, 0);
         end
+    endfunction
+
+    // seed at (r, c) whose 3x3 sum is the given one, each neighbour below
+    // the seed; the seed's word gets the widest time window
+    function automatic void sized_cluster(int r, int c, int energy, int sum, int phase, int delta);
+      int rest = sum - energy;
+      cal[c % 8][32 * phase + 2 * r + c / 8][30:22] = 9'd511;
+      put(r, c, energy, phase, delta);
+      for (int dr = -1; dr <= 1; dr++)
+        for (int dc = -1; dc <= 1; dc++) begin
+          int share = rest < energy - 1 ? rest : energy - 1;
+          if ((dr == 0 && dc == 0) || share == 0) continue;
+          put(r + dr, c + dc, share, phase, 0);
+          rest -= share;
+        end
+      if (energy == 0 || rest != 0) miss($sformatf("bench: no cluster of sum %0d around a seed of %0d", sum, energy));
+    endfunction
+
+    // the sum from low to high that brings ratio_min * S nearest to
+    // 256 * e_seed, from the passing side or from the failing one, with a
+    // seed that its neighbours can make up to the sum
+    function automatic void ratio_case(int ratio, int low, int high, bit fail, output int energy, output int sum);
+      int best = 256;
+      energy = 0;
+      sum = 0;
+      for (int s = low; s <= high && best > (fail ? 1 : 0); s++) begin
+        int product = ratio * s;
+        int e = fail ? product / 256 : (product + 255) / 256;
+        int distance = fail ? product % 256 : (256 - product % 256) % 256;
+        if ((fail && distance == 0) || e < 2 || e > 16383 || s < e || s - e > 8 * (e - 1)) continue;
+        if (distance < best) begin
+          best = distance;
+          energy = e;
+          sum = s;
+        end
+      end
     endfunction
 
     task automatic run_edges();
@@ -1671,6 +1836,47 @@ module clf_tb;
       put(12, 12, 6400, 0, 3);
       stage_frame(0, 7);
       stage_frame(0, 8);
+
+      // the same boundaries at each position of a row of four seeds, so that
+      // every classifier unit meets them: ratio ties and nearest misses with
+      // sums that reach each 5-bit slice (turns 11 and 12), then record
+      // energy and seed time on either side of their limits (turns 13 and 14)
+      begin
+        int ratios[4] = '{101, 77, 45, 123};
+        int lows[4] = '{4, 32, 1024, 32768};
+        int highs[4] = '{31, 1023, 32767, 147000};
+        for (int turn = 11; turn < 15; turn++) need_turn(turn);
+        for (int fail = 0; fail < 2; fail++) begin
+          clear_map();
+          for (int i = 0; i < 4; i++) begin
+            background[16 * (11 + fail) + 3 * i + 1] = {1'b1, 10'h200, 8'(ratios[i]), 13'd8191};
+            for (int u = 0; u < 4; u++) begin
+              int size = (u + i) % 4;
+              int energy;
+              int sum;
+              ratio_case(ratios[i], lows[size], highs[size], fail != 0, energy, sum);
+              sized_cluster(3 * i + 1, 4 * u + 1, energy, sum, 4, 0);
+            end
+          end
+          stage_frame(4, 11 + fail);
+        end
+        for (int late = 0; late < 2; late++) begin
+          clear_map();
+          background[16 * (13 + late) + 1] = {1'b1, 10'h200, 8'd0, 13'd1000};
+          background[16 * (13 + late) + 4] = {1'b1, 10'h200, 8'd0, 13'd1000};
+          background[16 * (13 + late) + 7] = {1'b1, 10'(-37), 8'd0, 13'd8191};
+          background[16 * (13 + late) + 10] = {1'b1, 10'(-37), 8'd0, 13'd8191};
+          background[16 * (13 + late) + 13] = {1'b1, 10'd45, 8'd0, 13'd8191};
+          for (int u = 0; u < 4; u++) begin
+            sized_cluster(1, 4 * u + 1, 12800 + 100 * u, 63936 + 21 * u, 4, 0);
+            sized_cluster(4, 4 * u + 1, 12800 + 100 * u, 64000 + 21 * u, 4, 0);
+            sized_cluster(7, 4 * u + 1, 3000 + 500 * u, 4000 + 500 * u, 4, -37);
+            sized_cluster(10, 4 * u + 1, 3000 + 500 * u, 4000 + 500 * u, 4, -38);
+            sized_cluster(13, 4 * u + 1, 3000 + 500 * u, 4000 + 500 * u, 4, late != 0 ? 44 : 45);
+          end
+          stage_frame(4, 13 + late);
+        end
+      end
       load_needed();
       write_settings(0, 0);
       set_run(1);
@@ -1976,6 +2182,7 @@ module clf_tb;
   task automatic axi_sample();
     longint edge_cycle = clk_cycle + 1;
     bit hold_ready;
+    int settle = test_mode ? 1 : 2;
     if (acycle < 3) return;
 
     if (!s_axi_bvalid && s_axi_bresp != 0) miss($sformatf("s_axi_bresp %0d while s_axi_bvalid is low", s_axi_bresp));
@@ -1983,13 +2190,15 @@ module clf_tb;
       miss($sformatf("s_axi_rresp %0d, s_axi_rdata %h while s_axi_rvalid is low", s_axi_rresp, s_axi_rdata));
 
     // readies low from the second aclk edge after a reset pin falls, and
-    // the responses too after aresetn falls
-    hold_ready = (!rst_n && aclk_edges - rst_fall_edge >= 2) || (!aresetn && aclk_edges - arst_fall_edge >= 2);
+    // the responses too after aresetn falls; test_mode takes the pins past
+    // their synchronizers, which brings this to the first edge
+    hold_ready = (!rst_n && aclk_edges - rst_fall_edge >= settle) ||
+                 (!aresetn && aclk_edges - arst_fall_edge >= settle);
     if (hold_ready && (s_axi_awready || s_axi_wready || s_axi_arready))
       miss($sformatf("ready high %0d aclk edges after rst_n fell, %0d after aresetn fell: aw %b w %b ar %b",
                      rst_n ? 0 : aclk_edges - rst_fall_edge, aresetn ? 0 : aclk_edges - arst_fall_edge,
                      s_axi_awready, s_axi_wready, s_axi_arready));
-    if (!aresetn && aclk_edges - arst_fall_edge >= 2 && (s_axi_bvalid || s_axi_rvalid))
+    if (!aresetn && aclk_edges - arst_fall_edge >= settle && (s_axi_bvalid || s_axi_rvalid))
       miss($sformatf("s_axi_bvalid %b s_axi_rvalid %b %0d aclk edges after aresetn fell", s_axi_bvalid,
                      s_axi_rvalid, aclk_edges - arst_fall_edge));
     if (!aresetn) begin
@@ -2015,6 +2224,14 @@ module clf_tb;
         release_check = 0;
       end
     end
+
+    // a channel whose beat the slave holds takes no other until the response
+    if (bench.write_active != null && bench.write_active.aw_done && s_axi_awready)
+      miss($sformatf("s_axi_awready high while the write to %h is held", bench.write_active.address));
+    if (bench.write_active != null && bench.write_active.w_done && s_axi_wready)
+      miss($sformatf("s_axi_wready high while the write to %h is held", bench.write_active.address));
+    if (bench.read_active != null && bench.read_active.aw_done && s_axi_arready)
+      miss($sformatf("s_axi_arready high while the read of %h is held", bench.read_active.address));
 
     // write channel
     if (last_bvalid && s_axi_bvalid && s_axi_bresp != last_bresp) miss("s_axi_bresp changed while s_axi_bvalid held");
@@ -2175,6 +2392,7 @@ module clf_tb;
       else axi_sample();
       bench.feed();
       drive_stream();
+      bench.note_frame();
       ->bench.tick;
     end
   end

@@ -1,0 +1,87 @@
+related_clocks = [["clk", "aclk"]]
+
+# full load: the workload run's stream of legal frames, without the bank
+# loading and read-back around it
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/clf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clf_shift.sdc"]
+
+# test pins in functional mode, held by case analysis or unused
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# functional ports at tester speed in shift mode
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the scan_out gates are added by the flow after synthesis; functional mode holds scan_en and test_mode low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the clk tree to the aclk tree"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "each reset pin feeds only a two-flop synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode routes both resets around their synchronizers; the tester changes them only with the clocks stopped"
+
+# The block takes half of the 3% static drop; the chip grid above it takes
+# the other half (integration notes, supply).
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+# outline fixed at RTL freeze, 1886.88 x 1247.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 2353694.2
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register and bank word is 32 bits wide, so the byte offset within a word is ignored"

@@ -87,7 +87,7 @@ The project needs these tools as installed on the build machine:
 | `eco/` | revision B's changes to the RTL and the bench, as patches |
 | `designs/` | the design description of revision B |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's copy |
-| `flow/` | the flow's settings and Tcl hooks (floorplan, macros, pins, grid, scan, clock) |
+| `flow/` | the flow's settings and Tcl hooks (floorplan, macros, pins, grid, scan, clock, revision B's ECO) |
 | `scripts/` | the project's own checks and the CI script |
 | `tests/cases/` | bad inputs that each own check must fail on |
 | `signoff/` | sign-off configuration, locked limits and open items |
@@ -96,10 +96,14 @@ The project needs these tools as installed on the build machine:
 
 ## Use
 
-    make                 # the flow to GDS, the hand-off views, reports and picture
-    make signoff         # the flow, then signoff run and the project's own checks
+    make                 # both revisions to GDS, the views, reports and picture
+    make signoff         # both revisions, then signoff run, the own checks and the hand-off views of each
+    make revb            # revision B: the ECO on revision A's routed database
     make ci-flow         # through global placement, with the flow's checks
     make check-floorplan # floorplan and scan targets on the placed design
+    make check-cases     # each own check on its bad input
     scripts/ci.sh        # the test command that CI runs
 
-Build results go to `build/`, which is not committed.
+Build results go to `build/`, which is not committed. `make signoff` writes
+the hand-off views of revision A to `build/views` and of revision B to
+`build/views/revb` (integration notes, Views).
