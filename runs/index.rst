@@ -110,3 +110,4 @@ Records
    second_pass
    own_check_cases
    revision_b
+   mutant_survivors
