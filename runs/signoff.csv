@@ -16,3 +16,21 @@ clf,setup_slack_ns,0.16037
 clf,synth_cells,46789
 clf,timed_endpoints,45170
 clf,wire_length_um,2.99285e+06
+clf_revb,bench_frame_cycles,32
+clf_revb,bench_latency_cycles,13
+clf_revb,bench_stream_end_ns,253005
+clf_revb,bench_stream_start_ns,230801
+clf_revb,cell_area_um2,882981
+clf_revb,core_area_um2,2.31333e+06
+clf_revb,die_area_um2,2.35369e+06
+clf_revb,eco_cells,39
+clf_revb,excepted_endpoints,13478
+clf_revb,exceptions,8
+clf_revb,hold_slack_ns,0.022549
+clf_revb,max_delays_ns,7.142
+clf_revb,period_ns,7.142
+clf_revb,power_mw,32.0167
+clf_revb,setup_slack_ns,0.163007
+clf_revb,synth_cells,46658
+clf_revb,timed_endpoints,45218
+clf_revb,wire_length_um,2.99998e+06
