@@ -76,7 +76,7 @@ but record (no row for ``clf_revb`` in ``runs/signoff.csv`` yet)::
      - 831 to 834 flops
    * - idle over full load
      - 13.57%
-     - 14.54%
+     - 14.54% with the light workload, 13.61% with the new one
    * - DRC, LVS, antennas
      - clean
      - clean
@@ -84,8 +84,25 @@ but record (no row for ``clf_revb`` in ``runs/signoff.csv`` yet)::
 The idle figure rose because the revision B workload set the spare bit in
 about half of the calibration words, so half of the crystals were dead and
 the full load was light (29.96 mW against 32.1 mW). The workload of the
-revision B bench now sets it in about one word in 16. The sign-off run that
-recorded revision B follows below.
+revision B bench now sets it in about one word in 16.
+
+Recorded sign-off and clean rebuild
+-----------------------------------
+
+With that bench, a sign-off run with ``--record`` passed every check and
+wrote revision B's figures to ``runs/signoff.csv``. Its full-load power was
+32.0 mW. A fresh clone then ran ``make signoff`` for both revisions (the
+clone named in the second pass's record). It rebuilt revision B's synthesis
+and ECO with the same DEF and netlist as before and gave::
+
+    SIGNOFF PASS clf_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check of revision B passed in that run. The scan shift ran through
+chains of 832, 834, 831, 832, 831, 831, 833 and 834 flops, and clock insertion
+was 2.468 ns. Idle power was 4.22 mW against 31.01 mW of full-load cell
+power, which is 13.61%. Utilization is judged on revision A's placed
+database, which revision B shares, at 53.73%. A run with ``--release`` on
+the same database also gave SIGNOFF PASS.
 
 Not checked
 -----------

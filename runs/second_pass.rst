@@ -40,6 +40,18 @@ GDS differs, in its time stamps. The sign-off run gave::
 
 and all six own checks passed with the figures below.
 
+The final check of both revisions was a second fresh clone, of commit
+``f31adc5``, which was moved forward to ``5c0537b`` while its flow was still
+placing. The two commits differ only in ``runs/`` and ``signoff/pending``,
+which no flow stage reads. Its ``make signoff`` rebuilt revision A with the
+same DEF and netlist again, and the sign-off run, now with the recorded
+figures to compare, gave::
+
+    SIGNOFF PASS clf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A run with ``--release`` on the database of the first build gave the same
+verdict. Revision B's part of that ``make signoff`` is in its own record.
+
 Timing
 ------
 

@@ -18,12 +18,15 @@ TopMetal1 supply straps across the die.
 
 ## Status
 
-Revision A is **signed off**: `signoff run signoff/clf.toml` gave SIGNOFF
-PASS on the second full pass (RTL of `0df7287`, flow of `96dbbc5`), rebuilt
-from a clean checkout with identical DEF and netlist, and all six of the
-project's own checks passed (runs, second full pass). Revision B is in
-progress. Open items, with their figures, are in `signoff/pending`, and the
-runs are in `runs/`.
+Both revisions are **signed off**. A fresh clone ran `make signoff` in
+149 minutes with 8 threads. It rebuilt revision A (RTL of `0df7287`) and
+revision B (an ECO of 39 cells on revision A's routed database) to GDS. Each
+got SIGNOFF PASS against its recorded figures, with all six of the project's
+own checks passing, and its hand-off views were written. Runs with
+`--release` passed too (runs, second full pass and revision B).
+
+`signoff/pending` lists two locked limits that misstate the requirements.
+The runs are in `runs/`.
 
 ## RTL freeze
 
@@ -47,6 +50,8 @@ Figures come from the run named beside them (see `runs/`). Timing is from
 sign-off with extracted parasitics, 5% derates and the specification's
 uncertainty.
 
+### Revision A
+
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, setup, slow corner | 7.142 ns, slack >= 0 | +0.160 ns (registers to registers +0.491 ns) | second full pass |
@@ -64,8 +69,24 @@ uncertainty.
 | full-load power | | 32.1 mW over the workload stream | second full pass |
 | latency | 15 cycles | 13 | bench workload run |
 | frame interval | 32 cycles | 32 | bench workload run |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, revision A | second full pass |
-| revision B | all of the above | in progress | |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | second full pass |
+
+### Revision B
+
+| target | limit | measured | source |
+|---|---|---|---|
+| setup, slow corner | slack >= 0 | +0.163 ns | revision B sign-off |
+| hold, every corner | slack >= 0 | +0.023 ns fast | revision B sign-off |
+| frozen clock tree, macros, pins | unchanged | frozen check passes, 8 new clock sinks allowed | revision B sign-off |
+| cells added or moved | 400 | 39 added, 0 moved, 96 nets routed again | revision B sign-off, `eco_cells` |
+| new flops on existing leaves and chains | as required | 8 flops on the window flags' leaves, chains of 831 to 834 | ECO log, `scripts/scan_shift.sh` |
+| equivalence with the revision B RTL | | passes | revision B sign-off |
+| clock insertion delay | 2.7 ns | 2.468 ns slow | `scripts/clock_insertion.sh` |
+| idle power | 15% of full load | 13.61% (4.22 mW over 31.01 mW) | `scripts/idle_power.sh` |
+| full-load power | | 32.0 mW | revision B sign-off |
+| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.059% | revision B sign-off |
+| latency, frame interval | 15, 32 cycles | 13, 32 | bench workload run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | revision B sign-off |
 
 ## Tools
 
