@@ -42,7 +42,7 @@ the RTL only through the patch in `eco/`, applied to a copy.
 | die | 1886.88 x 1247.40 um, 2,353,694 um2, ratio 1.51 |
 | utilization at the floorplan | 49.7% |
 
-The die area is held by a goal in `signoff/clf.toml`.
+The die area is held by a goal in `signoff/clf_common.toml`, which both revisions include.
 
 ## Targets
 
@@ -96,7 +96,7 @@ The project needs these tools as installed on the build machine:
   signed off. The project neither wraps nor repeats its checks.
 - OpenROAD-flow-scripts with OpenROAD and the `ihp-sg13g2` platform
   (`$FLOW_HOME`), and the IHP SG13G2 kit with its SRAM macros (`$PDK_ROOT`).
-- Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and Python 3.
+- Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Python 3 and GNU patch.
 
 ## Layout of the repository
 
