@@ -49,8 +49,9 @@ count on a less complete RTL (about 17:06, not committed) gave 38,770 and
 
 Every count is about 17% above the requirements' estimate. The planned size
 was corrected to the count (specification, classification capacity) rather
-than logic removed. The locked planned size is 64,000 cells, twice the
-estimate; this is listed in ``signoff/pending``.
+than logic removed. The locked planned size of 64,000 cells, twice the
+estimate, is a ceiling for the size check and not the estimate
+(specification, Classification capacity).
 
 N = 6 has twice the buffers of N = 5 because ABC's buffering breaks down on
 the wider fan-out of the background word; that count was not investigated.

@@ -3,7 +3,9 @@ kit = "ihp-sg13g2"
 cells = 64000
 
 [limits]
-ir_drop_pct = 3.0
+# the block's share of the 3% static drop per rail; the chip grid above
+# it takes the other half
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "Metal5"
@@ -66,3 +68,9 @@ max = 15
 [[goal]]
 figure = "bench_frame_cycles"
 max = 32
+
+# outline fixed at RTL freeze: 1886.88 x 1247.40 um, 50% utilization at the
+# floorplan, ratio 1.51
+[[goal]]
+figure = "die_area_um2"
+max = 2353695

@@ -65,17 +65,6 @@ from = ["rst_n", "aresetn"]
 modes = ["shift"]
 reason = "test_mode routes both resets around their synchronizers; the tester changes them only with the clocks stopped"
 
-# The block takes half of the 3% static drop; the chip grid above it takes
-# the other half (integration notes, supply).
-[[goal]]
-figure = "ir_drop_pct"
-max = 1.5
-
-# outline fixed at RTL freeze, 1886.88 x 1247.40 um
-[[goal]]
-figure = "die_area_um2"
-max = 2353694.2
-
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
