@@ -138,8 +138,9 @@ $(RESULTS)/.final-$(FINAL_KEY): | $(RESULTS)/.route-$(ROUTE_KEY)
 # hand-off views for the chip top
 # With SIGNOFF_DIR, the folder of the level's sign-off run, the views take
 # that run's parasitics, and its timing reports, figures and power by
-# instance are handed off beside them. Without it the views are extracted
-# here, for a look before sign-off.
+# instance are handed off beside them, with the idle and full-load power
+# reports of the own power check. Without it the views are extracted here,
+# for a look before sign-off.
 VIEWS ?= build/views$(if $(filter revb,$(VARIANT)),/revb)
 SIGNOFF_DIR ?=
 views: final
@@ -147,9 +148,13 @@ views: final
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/clf.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/clf.v
-	for view in abstract parasitics sdc; do \
+	for view in abstract parasitics; do \
 	  VIEW=$$view ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) SIGNOFF_DIR=$(SIGNOFF_DIR) \
 	    $(OPENROAD) -log $(LOGS)/views_$$view.log flow/views.tcl || exit 1; \
+	done
+	for mode in func shift; do \
+	  VIEW=sdc MODE=$$mode ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) \
+	    $(OPENROAD) -log $(LOGS)/views_sdc_$$mode.log flow/views.tcl || exit 1; \
 	done
 	for corner in slow typ fast; do \
 	  VIEW=timing CORNER=$$corner ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) \
@@ -159,7 +164,13 @@ views: final
 	  mkdir -p $(VIEWS)/reports && \
 	  cp $(SIGNOFF_DIR)/report.json $(VIEWS)/reports/signoff.json && \
 	  cp $(SIGNOFF_DIR)/power/instances.tsv $(VIEWS)/reports/power_by_instance.tsv && \
+	  cp $(CHECKS_DIR)/idle_power/idle.power.log $(VIEWS)/reports/power_idle.rpt && \
+	  cp $(CHECKS_DIR)/idle_power/workload.power.log $(VIEWS)/reports/power_full_load.rpt && \
 	  for mode in func shift; do \
+	    for corner in slow fast; do \
+	      VIEW=alignment MODE=$$mode CORNER=$$corner ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) \
+	        $(OPENROAD) -log $(LOGS)/views_alignment_$${mode}_$$corner.log flow/views.tcl || exit 1; \
+	    done; \
 	    for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	      for check in setup hold; do \
 	        cp $(SIGNOFF_DIR)/timing/$$mode/$$corner/$$check.rpt $(VIEWS)/reports/$${check}_$${mode}_$$corner.rpt || exit 1; \
@@ -203,14 +214,17 @@ ifeq ($(VARIANT),revb)
 DESIGN = designs/clf_revb.json
 CHECK_SOURCES = revb-sources
 CHECK_SIGNOFF_OUT = $(SIGNOFF_OUT_REVB)
+CHECKS_DIR = build/checks/clf_revb
 UTILIZATION_STAGE = final
 UTILIZATION_ODB = $(BASE_RESULTS)/3_place.odb
 else
 DESIGN = design.json
 CHECK_SIGNOFF_OUT = $(SIGNOFF_OUT)
+CHECKS_DIR = build/checks/clf
 UTILIZATION_STAGE = place
 UTILIZATION_ODB = $(RESULTS)/3_place.odb
 endif
+export CHECKS_DIR
 
 checks:
 	status=0; \
@@ -246,6 +260,7 @@ check-tm2: final
 
 # Each own check must fail on its bad input, and for its reason.
 CASES = tests/cases
+check-cases: export CHECKS_DIR = build/checks/cases
 check-cases:
 	mkdir -p build/checks/cases
 	$(PYTHON_EXE) $(CASES)/clock_insertion/make_def.py

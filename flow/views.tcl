@@ -1,5 +1,5 @@
 set views $::env(VIEWS)
-set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # corner libraries
@@ -24,7 +24,8 @@ proc read_corner {corner} {
 switch $::env(VIEW) {
   abstract {
     read_db $::env(ODB)
-    write_abstract_lef -bloat_occupied_layers $views/clf.lef
+    write_abstract_lef -bloat_occupied_layers $views/clf_bare.lef
+    source flow/abstract_antenna.tcl
   }
   parasitics {
     # A sign-off run's own parasitics are handed off where they are given,
@@ -51,12 +52,47 @@ switch $::env(VIEW) {
     }
   }
   sdc {
+    # one mode a session, so that the two modes' constraints never merge
+    set mode $::env(MODE)
     read_corner slow
     read_db $::env(ODB)
     read_spef $views/clf_slow.spef
     set ::clock_tree_built 1
-    read_sdc constraints/clf_func.sdc
-    write_sdc -no_timestamp $views/clf.sdc
+    read_sdc constraints/clf_$mode.sdc
+    write_sdc -no_timestamp $views/clf_$mode.sdc
+  }
+  alignment {
+    # Worst paths between clk and aclk, with sign-off's parasitics. Their
+    # slack is what the chip may spend on skew between the two clock pins,
+    # beyond the specification's uncertainty. A later aclk adds to the setup
+    # slack of paths into aclk and takes from their hold slack, and the
+    # reverse holds for paths from aclk into clk.
+    set mode $::env(MODE)
+    set corner $::env(CORNER)
+    read_corner $corner
+    read_db $::env(ODB)
+    set ::clock_tree_built 1
+    read_sdc constraints/clf_$mode.sdc
+    sta::set_analysis_type_cmd on_chip_variation
+    set sta_recovery_removal_checks_enabled 1
+    set sta_gated_clock_checks_enabled 1
+    read_spef $views/clf_$corner.spef
+    set report $views/reports/clock_alignment_${mode}_$corner.rpt
+    report_checks -from [get_clocks clk] -to [get_clocks aclk] -path_delay max -format full_clock_expanded -digits 4 > $report
+    report_checks -from [get_clocks clk] -to [get_clocks aclk] -path_delay min -format full_clock_expanded -digits 4 >> $report
+    report_checks -from [get_clocks aclk] -to [get_clocks clk] -path_delay max -format full_clock_expanded -digits 4 >> $report
+    report_checks -from [get_clocks aclk] -to [get_clocks clk] -path_delay min -format full_clock_expanded -digits 4 >> $report
+    set stream [open $report a]
+    foreach {from to check} {clk aclk max clk aclk min aclk clk max aclk clk min} {
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $check]
+      if {[llength $paths] == 0} {
+        puts "alignment: no $check path from $from to $to in $mode at $corner"
+        exit 1
+      }
+      set slack_ps [expr {[get_property [lindex $paths 0] slack] * 1e3}]
+      puts $stream [format "slack %s %s %s %s %s %.1f ps" $mode $corner $from $to $check $slack_ps]
+    }
+    close $stream
   }
   timing {
     # One corner a session, because a view written with several corners

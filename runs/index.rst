@@ -111,3 +111,4 @@ Records
    own_check_cases
    revision_b
    mutant_survivors
+   abstract_antenna

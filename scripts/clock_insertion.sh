@@ -10,7 +10,7 @@ if [ -z "$database" ] || [ ! -f "$database" ]; then
   echo "FAIL"
   exit 1
 fi
-out=build/checks/clock_insertion
+out=${CHECKS_DIR:-build/checks}/clock_insertion
 mkdir -p $out
 
 failed=0
@@ -23,7 +23,7 @@ for mode in func shift; do
     else
       unset SPEF
     fi
-    ODB=$database MODE=$mode CORNER=$corner \
+    OUT=$out ODB=$database MODE=$mode CORNER=$corner \
       openroad -no_init -no_splash -threads 3 -exit scripts/clock_insertion.tcl >$log 2>&1
     status=$?
     verdict=$(tail -n 1 $log)

@@ -1,4 +1,4 @@
-# usage: ODB=... MODE=func|shift CORNER=slow|fast [SPEF=...] \
+# usage: OUT=... ODB=... MODE=func|shift CORNER=slow|fast [SPEF=...] \
 #        openroad -no_init -no_splash -exit scripts/clock_insertion.tcl
 # scripts/clock_insertion.sh runs every mode and corner.
 set limit_ns 2.7
@@ -9,7 +9,7 @@ proc fail {text} {
   exit 1
 }
 
-foreach name {ODB MODE CORNER} {
+foreach name {OUT ODB MODE CORNER} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
@@ -67,7 +67,7 @@ if {[info exists ::env(SPEF)]} {
   set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
-  set spef build/checks/clock_insertion/$mode-$corner.spef
+  set spef $::env(OUT)/$mode-$corner.spef
   file mkdir [file dirname $spef]
   write_spef $spef
   read_spef $spef

@@ -68,7 +68,7 @@ if [ $# -eq 2 ]; then
   [ -f "$2" ] || fail "missing $2"
   export SPEF=$2
 fi
-out=build/checks/idle_power
+out=${CHECKS_DIR:-build/checks}/idle_power
 mkdir -p $out
 
 # netlist of the layout

@@ -14,7 +14,7 @@ design=$1
 report=$2
 [ -f "$design" ] || fail "missing $design"
 [ -f "$report" ] || fail "missing $report"
-out=build/checks/scan_shift/$(basename "${design%.*}")
+out=${CHECKS_DIR:-build/checks}/scan_shift/$(basename "${design%.*}")
 mkdir -p $out
 
 # chain lengths from the flow's scan report

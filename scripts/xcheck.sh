@@ -34,7 +34,7 @@ for file in "${design[@]}"; do
   [ -f "$file" ] || fail "missing $file"
 done
 
-out=build/checks/xcheck
+out=${CHECKS_DIR:-build/checks}/xcheck
 mkdir -p $out
 command -v iverilog >/dev/null || fail "iverilog not found"
 
