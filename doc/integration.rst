@@ -26,7 +26,8 @@ flow's own extraction, for a look before sign-off.
    * - ``clf.gds``
      - routed layout with the SRAM layouts merged
    * - ``clf.lef``
-     - abstract: outline, pins and obstructions, the same for both revisions
+     - abstract: outline, pins with antenna data, and obstructions, the same
+       for both revisions
    * - ``clf.v``
      - final netlist with scan chains and clock tree
    * - ``clf_slow.lib``, ``clf_typ.lib``, ``clf_fast.lib``
@@ -34,22 +35,43 @@ flow's own extraction, for a look before sign-off.
        fast (1.32 V, -40 C) corners, each written in a session of its own
    * - ``clf_slow.spef``, ``clf_typ.spef``, ``clf_fast.spef``
      - the parasitics of the sign-off run, at each corner
-   * - ``clf.sdc``
-     - functional constraints with the clock references resolved
+   * - ``clf_func.sdc``, ``clf_shift.sdc``
+     - functional and scan shift constraints, each written in a session of
+       its own with the clock references resolved
    * - ``reports/setup_*.rpt``, ``reports/hold_*.rpt``
      - sign-off's worst paths in each mode and corner
+   * - ``reports/clock_alignment_*.rpt``
+     - worst paths between ``clk`` and ``aclk`` in each mode at the slow and
+       fast corners (Clocks)
    * - ``reports/signoff.json``
      - sign-off's verdict, figures and items
    * - ``reports/power_by_instance.tsv``
      - full-load power of every instance over the workload's stream
+   * - ``reports/power_full_load.rpt``, ``reports/power_idle.rpt``
+     - power of cells and macros by group over the workload's stream and
+       over null frames, from ``scripts/idle_power.sh``
 
 The committed constraints read the sign-off helper ``/opt/signoff/sdc.tcl``
 for the mean clock arrival, so the SDC handed over is written out from a
 timing session with those references resolved. The SRAM has no -40 C view,
-and its -55 C view stands in at the fast corner. The abstract carries no
-antenna data for the block's pins, so the chip must protect the gates that
-the block's outputs drive and check the block's inputs with the kit's
-antenna deck on the merged GDS.
+and its -55 C view stands in at the fast corner.
+
+The timing views are written with the standard-cell Liberty that the flow
+and sign-off use, the copy in the OpenROAD platform (revision 0.1.3). The
+kit's own Liberty (revision 0.1.4) has the same delay tables but gives pin
+capacitance as a range. Timed with it on the same layout and parasitics, the
+worst hold slack at the fast corner is -0.1 ps instead of +22.9 ps (at
+``cluster.row_energy[248]``, a scan input), and the worst setup slack at the
+slow corner is +51 ps instead of +160 ps. A chip that is timed with the kit's
+revision must allow for this.
+
+Every signal pin of the abstract carries antenna data:
+``ANTENNAGATEAREA`` on inputs, ``ANTENNADIFFAREA`` on outputs, and
+``ANTENNAPARTIALMETALAREA`` for each layer of the pin's net inside the block.
+The gate and diffusion areas are the sums of the kit's figures for the cell
+pins on the net, given on the layer of the pin's own shape. The chip's router
+and antenna check take them in place of the block's interior (runs, Antenna
+data in the block abstract).
 
 Outline and pins
 ----------------
@@ -106,8 +128,24 @@ the chip's TopMetal2 straps as horizontal, VSS centred at y 18.4 um and VDD at
 y 56.2 um, each net every 75.6 um, the same pitch and phase as the block's
 straps. A chip grid with a coarser pitch must allow for the longer stretches
 of TopMetal1 between crossings. ``scripts/power_sources.py`` writes these
-feed points for sign-off. The block's drop has not been measured yet,
-because no routed grid exists.
+feed points for sign-off (400 for VDD, 425 for VSS).
+
+.. list-table:: Worst static drop in the block (runs, Release 1.0)
+   :header-rows: 1
+
+   * - revision
+     - VDD
+     - VSS
+   * - A
+     - 0.704 mV (0.059%)
+     - 0.601 mV (0.050%)
+   * - B
+     - 0.703 mV (0.059%)
+     - 0.600 mV (0.050%)
+
+Sign-off computes the drop at 1.20 V with each revision's power over the
+workload (32.1 and 32.0 mW). The worst point of each rail is a clock buffer
+at about (1435, 873) um. Both revisions are well within the block's 1.5%.
 
 Clocks
 ------
@@ -122,11 +160,67 @@ the block boundary. Skew between the two pins comes out of the margin of the
 paths between the two clocks, which are timed as synchronous paths, so the
 chip's own timing must cover it.
 
+The chip must hold the two clock pins within the window below, which the
+worst paths between the clocks give. An ``aclk`` edge that arrives later
+than its ``clk`` edge adds to the setup slack of paths from ``clk`` to
+``aclk`` and takes the same from their hold slack, and the reverse holds for
+paths from ``aclk`` to ``clk``. The slacks are those of sign-off's layout,
+parasitics and constraints, uncertainty included, in both revisions and in
+both modes (``reports/clock_alignment_*.rpt`` of the views, Release 1.0
+run).
+
+.. list-table:: Worst slack between the clocks, ``func`` mode (ps)
+   :header-rows: 1
+
+   * - path
+     - check
+     - slow, A
+     - fast, A
+     - slow, B
+     - fast, B
+     - bounds
+   * - ``clk`` to ``aclk``
+     - setup
+     - 2483
+     - 3035
+     - 2483
+     - 3033
+     - how early ``aclk`` may be
+   * - ``clk`` to ``aclk``
+     - hold
+     - 324
+     - 74
+     - 322
+     - 74
+     - how late ``aclk`` may be
+   * - ``aclk`` to ``clk``
+     - setup
+     - 3156
+     - 5452
+     - 3153
+     - 5451
+     - how late ``aclk`` may be
+   * - ``aclk`` to ``clk``
+     - hold
+     - 399
+     - 165
+     - 402
+     - 165
+     - how early ``aclk`` may be
+
+The ``aclk`` pin's edge may therefore arrive at most 74 ps after and at most
+164 ps before the matching ``clk`` edge, at every corner. Both limits are
+set by hold at the fast corner. In ``shift`` mode the hold slacks are the
+same and the setup slacks larger.
+
 Insertion delay from either clock pin to the registers is at most 2.7 ns at
 the slow corner, to match the deserializers' capture flops. The ``aclk`` tree
-is balanced against the ``clk`` tree. The trial tree reached 3.2 ns, and the
-final figures are given in the specification (Clock structure) once the tree
-is built.
+is balanced against the ``clk`` tree. In the Release 1.0 run the latest sink
+is at 2.470 ns on ``clk`` and 2.063 ns on ``aclk`` at the slow corner
+(2.468 ns on ``clk`` in revision B). The mean arrival at the registers, from
+which the port budgets count, is 1.938 ns on ``clk`` and 1.864 ns on
+``aclk`` (1.936 and 1.865 ns in revision B). The specification (Clock
+structure) gives the tree's figures.
 
 During scan shift both pins must carry the same 25 MHz clock in phase, so
 the divider on the chip must be bypassed in shift.
@@ -159,9 +253,11 @@ Scan
 ----
 
 The block has full scan in 8 chains, from ``scan_in[7:0]`` to
-``scan_out[7:0]`` on the south edge. In the trial placement of commit 0ca424e
-each chain holds 804 flops, and chain 7 passes from the ``clk`` tree to the
-``aclk`` tree through the one lockup latch. ``scan_en`` selects shift and opens
+``scan_out[7:0]`` on the south edge. In revision A of the Release 1.0 run the
+chains hold 6,650 flops, 832 in chains 3 and 7 and 831 in each of the others,
+and chain 7 passes from the ``clk`` tree to the ``aclk`` tree through the one
+lockup latch. Revision B's chains hold 831 to 834 flops (Revision B).
+``scan_en`` selects shift and opens
 every clock gate, and ``test_mode`` makes the resets bypass their
 synchronizers. Shift runs at 25 MHz (40 ns) on both clocks in phase, with
 10 ns of each period outside the block on every scan and functional port.

@@ -316,8 +316,12 @@ classifier saves, so N = 3 and N = 4 are within 0.5% of each other in cells
 and N = 4 is smaller in area. The block is built with N = 4 (parameter
 ``N_CLASSIFIERS``), which leaves 8 of 32 cycles of margin on the worst legal
 frame. Every count is about 17% over the requirements' estimate of 32,000
-cells. The planned size is corrected to this count rather than the logic
-padded or cut.
+cells, and the logic is neither padded nor cut to meet the estimate. The
+planned size of 64,000 cells in the sign-off configuration is a ceiling, not
+the estimate. The size check allows 1.5 times the planned size, and the
+setting is twice the estimate because synthesis settings alone move the count
+by about half. The size check of the Release 1.0 run counted 37,098 cells of
+revision A, buffers and ties aside (runs, Release 1.0).
 
 Pipeline and latency
 --------------------
@@ -476,7 +480,7 @@ The outline was confirmed at RTL freeze from the frozen netlist (the RTL of
 commit 0df7287). After scan insertion its standard cells take 704,690 um2,
 which with the macros gives 1,150,086 um2, or 49.7% of the 2,313,335 um2 core,
 as ``report_design_area`` gives it on the floorplan database. The outline
-therefore stays as it was.
+therefore stays as it was. The Release 1.0 run gives the same figures.
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -650,7 +654,7 @@ pins are on Metal2 and Metal3 only.
      - y 138.18 to 552.72
      - 3.51
 
-The pin centres are those of the placed database of commit 0ca424e. The east
+The pin centres are those of the final layout of the Release 1.0 run. The east
 pins lie below bank 8, next to the output logic. The north pins are counted
 from the port list as follows.
 
@@ -719,12 +723,15 @@ most 2.7 ns. The tree is planned for 2.4 ns.
      - 2.40
 
 Every net, clock nets included, drives at most 8 loads. The ``clk`` tree has
-about 6,300 sinks, so it needs five levels of fan-out, and the two gate levels
-must be two of those five rather than added to them. The RTL holds 25 region
-gates (two for each lane, one for bank 8's read register, one for each
-classifier, and one each for compaction, the clustering core, the output and
-the AXI side). Synthesis adds 60 fine gates on register enables in the trial
-netlist of commit 0ca424e.
+6,538 sinks, so it needs five levels of fan-out, and the two gate levels must
+be two of those five rather than added to them. The RTL holds 26 region gates
+(two for each lane, one for bank 8's read register, one for each classifier,
+two for compaction, and one each for the clustering core, the output and the
+AXI side). Synthesis adds 80 fine gates on register enables. Of the 1,885
+``sg13g2_slgcp_1`` cells in the final netlist of the Release 1.0 run, 1,720
+are the fine gates and their copies. They were counted as every such cell
+that is neither a region gate (instance ``*.gate``) nor one of its 139 copies
+(``*.gate_1`` and so on).
 
 The only clock gate cell is ``sg13g2_slgcp_1``, which takes 0.36 ns into
 39 fF but 0.72 ns into 120 fF at the slow corner. Each region gate is
@@ -736,37 +743,46 @@ without a new leaf or a ninth load. The read registers of a lane are behind a
 gate that opens only after a bank read, so the revision B flop must not join
 their leaves (Revision B).
 
-The ``aclk`` tree serves the AXI slave (about 120 sinks) and is balanced
+The ``aclk`` tree serves the AXI slave (122 sinks) and is balanced
 against ``clk``, so that the handshakes between the two clocks, which are
 timed as synchronous paths, see only the skew between leaves.
 
-The trial tree on the first placed database missed the cap. The figures
-below come from ``make clock-report`` on commit 0ca424e, with parasitics
-estimated from placement.
+The final tree meets the cap. The figures below are from the Release 1.0 run
+(``scripts/clock_insertion.sh``), taken as the late arrival of the rising
+edge with the 5% derate and sign-off's extracted parasitics. A sink is a
+register, latch or bank clock pin, and the banks count as one region.
 
-.. list-table:: Trial tree, slow corner
+.. list-table:: Final tree, slow corner
    :header-rows: 1
 
    * - clock
      - sinks
      - insertion delay (ns)
      - skew (ns)
-     - regions and banks over 2.7 ns
+     - regions over 2.7 ns
    * - ``clk``
-     - 6,320
-     - 2.453 to 3.195
-     - 0.742
-     - 21 of 26
+     - 6,538
+     - 1.155 to 2.470
+     - 1.315
+     - 0 of 19
    * - ``aclk``
      - 122
-     - 1.402 to 1.508
-     - 0.106
+     - 1.573 to 2.063
+     - 0.490
      - 0 of 2
 
-The ``clk`` tree reached 3.2 ns, and the ``aclk`` tree arrived 0.9 to 1.8 ns
-ahead of it, so it was not balanced. The region gates were not yet cloned.
-The tree is being reworked, and this section will carry the figures of the
-final tree.
+The banks stay on the root and are clocked first (1.155 to 1.236 ns), so that
+the early clock covers most of their input hold (Bank input hold). Without
+them the registers lie between 1.679 and 2.470 ns, and sign-off gives
+0.741 ns of skew between registers, without the derate. The latest sinks are
+in the clustering core. At the fast corner the ``clk`` sinks lie between 0.471
+and 0.963 ns. Revision B adds eight ``clk`` sinks (6,546), and its latest sink
+is at 2.468 ns at the slow corner.
+
+Sign-off judges clock-pin slew at the typical corner, against 150 ps. The
+worst is 144.5 ps in both revisions, on a register of the output FIFO. The
+same pin sees 232 ps at the slow corner, which the slew check of that corner
+passes.
 
 Power grid
 ----------
@@ -813,7 +829,8 @@ between them. The block's part is the drop from its TopMetal1 pins to every
 cell and macro supply pin, which sign-off computes with the pins as the
 feeds. The chip's part is the drop from the pads to every point of those
 straps, which includes the drop along a strap between two of the chip's
-TopMetal2 crossings. The integration notes state the split.
+TopMetal2 crossings. The integration notes state the split and the measured
+drop.
 
 Timing budgets
 --------------

@@ -34,8 +34,8 @@ route, where it is worse than after the tree.
 Sign-off groups on the trial route
 ----------------------------------
 
-``signoff run --only timing,layout`` on the trial route (build folder
-``build/lead``, not the project's flow) showed the faults that the project's
+``signoff run --only timing,layout`` on the trial route (in a separate build
+folder, not the project's flow) showed the faults that the project's
 flow must now handle. It passed placement, grid, antenna, routing (no router
 violation, no open or short), macros, power, parasitics, corners, clocks,
 constrained, exceptions, sdc and ir, and failed these::

@@ -42,7 +42,9 @@ the RTL only through the patch in `eco/`, applied to a copy.
 | die | 1886.88 x 1247.40 um, 2,353,694 um2, ratio 1.51 |
 | utilization at the floorplan | 49.7% |
 
-The die area is held by a goal in `signoff/clf_common.toml`, which both revisions include.
+The die area is held by a goal in the locked limits of each revision
+(`signoff/clf.limits.toml` and `signoff/clf_revb.limits.toml`), which also
+hold the block's 1.5% share of the static IR drop.
 
 ## Targets
 
@@ -54,39 +56,39 @@ uncertainty.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup, slow corner | 7.142 ns, slack >= 0 | +0.160 ns (registers to registers +0.491 ns) | second full pass |
-| hold, every corner | slack >= 0 | +0.023 ns fast, +0.046 ns slow; bank inputs +0.037 ns fast, +0.131 ns slow | second full pass |
-| AXI clock | 14.284 ns, synchronous with `clk` | met in every mode and corner | second full pass |
-| uncertainty, port budgets, derates, modes | as locked | sdc, constrained, exceptions and clocks pass in `func` and `shift`; port skew 0.349 ns | second full pass |
-| full scan, 8 chains | 8 chains | 8 chains of 831 or 832 flops, one lockup latch; shift simulation passes | second full pass, `scripts/scan_shift.sh` |
-| clock gating throughout | region and register gates | 25 region gates in RTL, cloned in the tree; fine gates from synthesis | second full pass |
-| outline | about 1.5:1, 50% | 1.52, 49.7% at the floorplan, 53.7% placed, 57.4% routed | second full pass |
+| core clock, setup, slow corner | 7.142 ns, slack >= 0 | +0.160 ns (registers to registers +0.491 ns) | Release 1.0 run |
+| hold, every corner | slack >= 0 | +0.023 ns fast, +0.046 ns slow; bank inputs +0.037 ns fast, +0.131 ns slow | Release 1.0 run |
+| AXI clock | 14.284 ns, synchronous with `clk` | met in every mode and corner | Release 1.0 run |
+| uncertainty, port budgets, derates, modes | as locked | sdc, constrained, exceptions and clocks pass in `func` and `shift`; port skew 0.349 ns | Release 1.0 run |
+| full scan, 8 chains | 8 chains | 8 chains of 831 or 832 flops, one lockup latch; shift simulation passes | Release 1.0 run, `scripts/scan_shift.sh` |
+| clock gating throughout | region and register gates | 26 region gates in RTL and 80 fine gates from synthesis, both cloned in the tree | Release 1.0 run |
+| outline | about 1.5:1, 50% | 1.52, 49.7% at the floorplan, 53.7% placed, 57.4% routed | Release 1.0 run |
 | pins by side, layers, macro orientation | as required | passes | `make check-floorplan` |
-| static IR drop | 3% per rail, block share 1.5% | 0.059% (0.70 mV) with feeds at the chip's strap crossings | second full pass |
-| DRC, LVS | clean | clean (SRAMs as the kit's black boxes) | second full pass |
-| clock insertion delay | 2.7 ns | 2.470 ns slow; clock-pin slew 144.5 ps against 150 ps | second full pass, `scripts/clock_insertion.sh` |
-| idle power | 15% of full load | 13.57% (4.22 mW over 31.10 mW) | second full pass, `scripts/idle_power.sh` |
-| full-load power | | 32.1 mW over the workload stream | second full pass |
-| latency | 15 cycles | 13 | bench workload run |
-| frame interval | 32 cycles | 32 | bench workload run |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | second full pass |
+| static IR drop | 3% per rail, block share 1.5% | 0.059% (0.70 mV) with feeds at the chip's strap crossings | Release 1.0 run |
+| DRC, LVS | clean | clean (SRAMs as the kit's black boxes) | Release 1.0 run |
+| clock insertion delay | 2.7 ns | 2.470 ns slow; clock-pin slew 144.5 ps against 150 ps at the typical corner | Release 1.0 run, `scripts/clock_insertion.sh` |
+| idle power | 15% of full load | 13.57% (4.22 mW over 31.10 mW) | Release 1.0 run, `scripts/idle_power.sh` |
+| full-load power | | 32.1 mW over the workload stream | Release 1.0 run |
+| latency | 15 cycles | 13 | Release 1.0 run, bench workload |
+| frame interval | 32 cycles | 32 | Release 1.0 run, bench workload |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | Release 1.0 run |
 
 ### Revision B
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, slow corner | slack >= 0 | +0.163 ns | revision B sign-off |
-| hold, every corner | slack >= 0 | +0.023 ns fast | revision B sign-off |
-| frozen clock tree, macros, pins | unchanged | frozen check passes, 8 new clock sinks allowed | revision B sign-off |
-| cells added or moved | 400 | 39 added, 0 moved, 96 nets routed again | revision B sign-off, `eco_cells` |
-| new flops on existing leaves and chains | as required | 8 flops on the window flags' leaves, chains of 831 to 834 | ECO log, `scripts/scan_shift.sh` |
-| equivalence with the revision B RTL | | passes | revision B sign-off |
-| clock insertion delay | 2.7 ns | 2.468 ns slow | `scripts/clock_insertion.sh` |
-| idle power | 15% of full load | 13.61% (4.22 mW over 31.01 mW) | `scripts/idle_power.sh` |
-| full-load power | | 32.0 mW | revision B sign-off |
-| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.059% | revision B sign-off |
-| latency, frame interval | 15, 32 cycles | 13, 32 | bench workload run |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | revision B sign-off |
+| setup, slow corner | slack >= 0 | +0.163 ns | Release 1.0 run |
+| hold, every corner | slack >= 0 | +0.023 ns fast | Release 1.0 run |
+| frozen clock tree, macros, pins | unchanged | frozen check passes, 8 new clock sinks allowed | Release 1.0 run |
+| cells added or moved | 400 | 39 added, 0 moved, 96 nets routed again | Release 1.0 run, `eco_cells` |
+| new flops on existing leaves and chains | as required | 8 flops on the window flags' leaves, chains of 831 to 834 | Release 1.0 run, ECO log, `scripts/scan_shift.sh` |
+| equivalence with the revision B RTL | | passes | Release 1.0 run |
+| clock insertion delay | 2.7 ns | 2.468 ns slow | Release 1.0 run, `scripts/clock_insertion.sh` |
+| idle power | 15% of full load | 13.61% (4.22 mW over 31.01 mW) | Release 1.0 run, `scripts/idle_power.sh` |
+| full-load power | | 32.0 mW | Release 1.0 run |
+| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.059% | Release 1.0 run |
+| latency, frame interval | 15, 32 cycles | 13, 32 | Release 1.0 run, bench workload |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | Release 1.0 run |
 
 ## Tools
 
