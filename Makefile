@@ -63,7 +63,7 @@ ECO_KEY := $(call chain,$(FINAL_KEY) $(REVB_SYNTH_KEY),$(ECO_INPUTS))
 REVB_FINAL_KEY := $(ECO_KEY)
 
 .PHONY: all synth floorplan gpl place cts grt route final views signoff ci ci-flow placed-odb \
-  check-floorplan timing-report clock-report picture cell-counts clean-flow \
+  check-floorplan timing-report clock-report kit-liberty-report picture cell-counts clean-flow \
   checks check-xcheck check-scan check-utilization check-clock check-power check-tm2 check-cases \
   revb-sources eco revb revb-views
 
@@ -351,6 +351,15 @@ timing-report: final
 	for stage in 3_place 4_cts 6_final; do \
 	  $(ORFS) run RUN_SCRIPT=flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_$$stage \
 	    REPORT_STAGE=$$stage REPORT_SDC=constraints/clf_func.sdc || exit 1; \
+	done
+
+# the final layout timed with the kit's own Liberty, after a sign-off run
+kit-liberty-report: final
+	for mode in func shift; do \
+	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    MODE=$$mode CORNER=$$corner ODB=$(RESULTS)/6_final.odb SIGNOFF_DIR=$(CHECK_SIGNOFF_OUT) \
+	      $(OPENROAD) -log $(REPORTS)/kit_liberty_$${mode}_$$corner.log flow/kit_liberty.tcl || exit 1; \
+	  done; \
 	done
 
 # slow-corner insertion delay of each region and bank

@@ -59,11 +59,13 @@ and its -55 C view stands in at the fast corner.
 The timing views are written with the standard-cell Liberty that the flow
 and sign-off use, the copy in the OpenROAD platform (revision 0.1.3). The
 kit's own Liberty (revision 0.1.4) has the same delay tables but gives pin
-capacitance as a range. Timed with it on the same layout and parasitics, the
-worst hold slack at the fast corner is -0.1 ps instead of +22.9 ps (at
-``cluster.row_energy[248]``, a scan input), and the worst setup slack at the
-slow corner is +51 ps instead of +160 ps. A chip that is timed with the kit's
-revision must allow for this.
+capacitance as a range. Timed with it on the same layout and parasitics
+(``make kit-liberty-report``), the worst hold slack at the fast corner is
+-0.1 ps in revision A and -0.4 ps in revision B instead of +22.9 ps, at the
+scan input of ``cluster.row_energy[248]``, and the worst setup slack at the
+slow corner is +51 ps and +54 ps instead of +160 ps and +163 ps (runs, Timing
+with the kit's Liberty). A chip that is timed with the kit's revision must
+allow for this.
 
 Every signal pin of the abstract carries antenna data:
 ``ANTENNAGATEAREA`` on inputs, ``ANTENNADIFFAREA`` on outputs, and

@@ -911,7 +911,9 @@ the following budget at the slow corner.
      - 0.97
 
 The slack of about 1.0 ns leaves no room for a flop placed among its loads,
-which is why the read registers are held at the pins during placement.
+which is why the read registers are held at the pins during placement. The
+final tree clocks the banks ahead of their read registers (Clock structure),
+so the skew term is a gain there rather than the 0.10 ns loss budgeted here.
 
 Bank input hold
 ~~~~~~~~~~~~~~~
@@ -922,7 +924,10 @@ uncertainty and the 5% derates, the budget is 1.2 ns at the slow corner on
 every bank input. The delay that covers it is placed once, after the shared
 register set of the memory engine and after the input stage's crystal index,
 phase and enable registers, ahead of the fan-out to the banks. Hold is
-repaired at both corners.
+repaired at both corners. In the final tree the early bank clock (Clock
+structure) covers most of the requirement, and the worst hold slack at the
+bank inputs in the Release 1.0 run is +0.037 ns at the fast corner and
++0.131 ns at the slow corner.
 
 Long wires
 ~~~~~~~~~~

@@ -112,3 +112,4 @@ Records
    revision_b
    mutant_survivors
    abstract_antenna
+   kit_liberty

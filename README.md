@@ -11,22 +11,55 @@ dead-crystal mask, follows as an ECO.
 
 ![Routed block](runs/clf_routed.png)
 
-The picture is the routed layout of the second full pass: banks 0 to 3 along
-the north edge, banks 7 to 4 along the south edge, bank 8 on the east edge,
-crystal stream pins on the west edge, link pins on the east, and the
-TopMetal1 supply straps across the die.
+The picture is the routed layout of revision A, the same in the second full
+pass and the Release 1.0 run: banks 0 to 3 along the north edge, banks 7 to 4
+along the south edge, bank 8 on the east edge, crystal stream pins on the
+west edge, link pins on the east, and the TopMetal1 supply straps across the
+die.
 
 ## Status
 
-Both revisions are **signed off**. A fresh clone ran `make signoff` in
-149 minutes with 8 threads. It rebuilt revision A (RTL of `0df7287`) and
-revision B (an ECO of 39 cells on revision A's routed database) to GDS. Each
-got SIGNOFF PASS against its recorded figures, with all six of the project's
-own checks passing, and its hand-off views were written. Runs with
-`--release` passed too (runs, second full pass and revision B).
+Release 1.0: both revisions are **signed off**. A fresh clone of commit
+`d1c481e` ran `make signoff` with 8 threads in RELEASE_WALL minutes. It rebuilt
+revision A (RTL of `0df7287`) and revision B (an ECO of 39 cells on revision
+A's routed database) to GDS, and each got SIGNOFF PASS against the locked
+limits, with all six of the project's own checks passing and its hand-off
+views written (runs, Release 1.0). `signoff/pending` has no open row.
 
-`signoff/pending` lists two locked limits that misstate the requirements.
-The runs are in `runs/`.
+## Release 1.0
+
+The figures of this README and of `doc/` come from the Release 1.0 run of
+commit `d1c481e`. The release closes these items:
+
+- both revisions signed off with the locked outline goal and the block's
+  1.5% share of the static drop;
+- hand-off views of both revisions: GDS, netlist, abstract with antenna data
+  on every signal pin, Liberty per corner, sign-off's SPEF, SDC for `func`
+  and `shift`, sign-off's timing reports, the `clk` to `aclk` alignment
+  reports, and full-load and idle power;
+- the integration notes' alignment window for the two clock pins (`aclk` at
+  most 74 ps late and 164 ps early);
+- each revision's own checks in a folder of its own.
+
+These stay open or weak:
+
+- Hold margins are thin: +0.023 ns inside the block and +0.037 ns at the
+  bank inputs, at the fast corner.
+- The worst clock-pin slew is 144.5 ps against sign-off's 150 ps.
+- The block is closed and signed off with the platform's copy of the kit's
+  Liberty (revision 0.1.3). The kit's revision 0.1.4 gives pin capacitance as
+  a range, and with it the worst hold slack reads -0.1 ps (revision B
+  -0.4 ps) at the fast corner and the worst setup slack +51 ps at the slow
+  corner (runs, Timing with the kit's Liberty).
+- Five mutants survive at the default draw (runs, mutant survivors), and no
+  mutant was drawn in revision B's mask logic.
+- At N = 4 no stream reaches the seed queue's frame-end bypass or its drop
+  rules. A bounded check found none, and an unbounded proof did not finish.
+- Scan shift needs `aclk` equal to `clk`, so the chip must bypass its
+  divider in shift.
+- The ECO's fallback for a full clock leaf was never exercised.
+- The abstract's antenna data has not been tried in a chip-level antenna
+  check.
 
 ## RTL freeze
 
