@@ -145,8 +145,9 @@ What was not checked, and what follows
 The hold margins are thin: +0.023 ns at the fast corner inside the block and
 +0.037 ns at the bank pins. The clock-pin slew is within 6 ps of the 150 ps
 limit. Neither has a margin for the revision B ECO, which must keep both.
-The abstract LEF that the views write carries no antenna data for the block's
-pins. Neither run recorded its figures, because ``--record`` was not given. A
+The abstract LEF that the views wrote then carried no antenna data for the
+block's pins (added for Release 1.0, runs, Antenna data in the block
+abstract). Neither run recorded its figures, because ``--record`` was not given. A
 sign-off run of the same database with ``--record`` followed, with the
 configuration of commit ``ae1d987`` and the record's pending row removed. It
 wrote ``runs/signoff.csv`` and gave::
