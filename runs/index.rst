@@ -97,6 +97,17 @@ are estimated from placement or global routing, as the column says.
      - 0
      - 0 (DRC deck)
      - 39 cells added
+   * - Release 1.0
+     - ``0df7287``, revision B with ``eco/rtl.patch``
+     - ``d1c481e``, clean checkout
+     - GDS and full sign-off of both revisions
+     - extracted
+     - +0.160, B +0.163
+     - 0.00
+     - +0.023
+     - 0
+     - 0 (DRC deck)
+     - 57.4% utilization
 
 Records
 -------
@@ -113,3 +124,4 @@ Records
    mutant_survivors
    abstract_antenna
    kit_liberty
+   release_1_0

@@ -20,11 +20,12 @@ die.
 ## Status
 
 Release 1.0: both revisions are **signed off**. A fresh clone of commit
-`d1c481e` ran `make signoff` with 8 threads in RELEASE_WALL minutes. It rebuilt
+`d1c481e` ran `make signoff` with 8 threads in 140 minutes. It rebuilt
 revision A (RTL of `0df7287`) and revision B (an ECO of 39 cells on revision
 A's routed database) to GDS, and each got SIGNOFF PASS against the locked
 limits, with all six of the project's own checks passing and its hand-off
-views written (runs, Release 1.0). `signoff/pending` has no open row.
+views written. Runs with `--release` passed too (runs, Release 1.0).
+`signoff/pending` has no open row.
 
 ## Release 1.0
 
