@@ -159,6 +159,7 @@ The project needs these tools as installed on the build machine:
     make ci-flow         # through global placement, with the flow's checks
     make check-floorplan # floorplan and scan targets on the placed design
     make check-cases     # each own check on its bad input
+    make kit-liberty-report  # the final layout timed with the kit's own Liberty, after sign-off
     scripts/ci.sh        # the test command that CI runs
 
 Build results go to `build/`, which is not committed. `make signoff` writes
