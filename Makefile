@@ -34,7 +34,7 @@ GPL_INPUTS = flow/global_place_hook.tcl flow/read_registers.tcl flow/scan_stitch
 PLACE_INPUTS =
 CTS_INPUTS = flow/clock.mk flow/clock_tree.tcl flow/cts_repair.tcl
 GRT_INPUTS = flow/route.mk flow/global_route.tcl flow/route_repair.tcl
-ROUTE_INPUTS =
+ROUTE_INPUTS = flow/route_hold.tcl flow/extract.tcl
 FINAL_INPUTS =
 
 SYNTH_KEY := $(call digest,$(SYNTH_INPUTS)) $(N_CLASSIFIERS)
@@ -63,7 +63,7 @@ ECO_KEY := $(call chain,$(FINAL_KEY) $(REVB_SYNTH_KEY),$(ECO_INPUTS))
 REVB_FINAL_KEY := $(ECO_KEY)
 
 .PHONY: all synth floorplan gpl place cts grt route final views signoff ci ci-flow placed-odb \
-  check-floorplan timing-report clock-report kit-liberty-report picture cell-counts clean-flow \
+  check-floorplan timing-report clock-report liberty-cross-check picture cell-counts clean-flow \
   checks check-xcheck check-scan check-utilization check-clock check-power check-tm2 check-cases \
   revb-sources eco revb revb-views
 
@@ -353,12 +353,13 @@ timing-report: final
 	    REPORT_STAGE=$$stage REPORT_SDC=constraints/clf_func.sdc || exit 1; \
 	done
 
-# the final layout timed with the kit's own Liberty, after a sign-off run
-kit-liberty-report: final
+# the final layout timed with the platform's older Liberty, after a
+# sign-off run
+liberty-cross-check: final
 	for mode in func shift; do \
 	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	    MODE=$$mode CORNER=$$corner ODB=$(RESULTS)/6_final.odb SIGNOFF_DIR=$(CHECK_SIGNOFF_OUT) \
-	      $(OPENROAD) -log $(REPORTS)/kit_liberty_$${mode}_$$corner.log flow/kit_liberty.tcl || exit 1; \
+	      $(OPENROAD) -log $(REPORTS)/liberty_cross_check_$${mode}_$$corner.log flow/liberty_cross_check.tcl || exit 1; \
 	  done; \
 	done
 

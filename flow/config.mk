@@ -12,12 +12,18 @@ export ADDITIONAL_LEFS = $(SRAM_HOME)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(SRAM_HOME)/gds/$(SRAM).gds
 
 # corners
-# The SRAM has no -40 C view, so its -55 C view stands in at the fast corner.
+# The standard cells are timed with the kit's own Liberty. The platform's
+# copy is an older revision with single pin capacitances, and it reads
+# hold between clock leaves about 25 ps better. The SRAM has no -40 C
+# view, so its -55 C view stands in at the fast corner.
+CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+export SLOW_LIB_FILES = $(CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES = $(CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_HOME)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_HOME)/lib/$(SRAM)_typ_1p20V_25C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # cells

@@ -5,6 +5,8 @@ export ROUTE_SETUP_MARGIN = 0.1
 
 # detailed route
 export DETAILED_ROUTE_END_ITERATION = 40
+export POST_DETAIL_ROUTE_TCL = flow/route_hold.tcl
+export ROUTE_HOLD_MARGIN = 0.04
 
 # fill
 # Decap cells next to routed Metal1 break the kit's M1.b, so the rows are

@@ -1,5 +1,5 @@
 set views $::env(VIEWS)
-set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # corner libraries

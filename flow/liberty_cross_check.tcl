@@ -1,9 +1,9 @@
-# Times the final layout with the kit's own standard-cell Liberty in place of
-# the platform's copy that the flow and sign-off read, at one corner and in
-# one mode, with sign-off's parasitics.
+# Times the final layout with the flow platform's older copy of the
+# standard-cell Liberty in place of the kit's, at one corner and in one
+# mode, with sign-off's parasitics.
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
 switch $corner {
   slow_1p08V_125C {
