@@ -2,11 +2,12 @@
 # Hold read on global-route estimates came out about 25 ps better than on
 # the extracted layout, and the second setup repair and the antenna diodes
 # come after the flow's own hold repair. The routed wires are therefore
-# extracted here and the hold paths repaired once more, with a margin for
-# the minimum-RC spread and derates of the sign-off fast corner.
+# extracted here and the hold paths repaired once more, with a margin.
 #
 # Extraction drops the router's minimum-area patches from the wires, so
-# it runs in a session of its own on a copy of the database.
+# it runs in a session of its own on a copy of the database. The kit's
+# rules are nominal, and the capacitance is spread by 12 percent either way
+# for the slow and fast corners, as sign-off does.
 set block [ord::get_db_block]
 proc read_routed_parasitics {name} {
   set odb $::env(OBJECTS_DIR)/$name.odb
@@ -14,8 +15,14 @@ proc read_routed_parasitics {name} {
   write_db $odb
   exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit \
     -log $::env(LOG_DIR)/5_2_$name.log flow/extract.tcl >& /dev/null
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set stream [open $::env(OBJECTS_DIR)/${name}_$corner.spef w]
+    puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $stream
+    read_spef -corner $corner $::env(OBJECTS_DIR)/${name}_$corner.spef
   }
   file delete $odb
 }
