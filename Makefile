@@ -64,7 +64,7 @@ REVB_FINAL_KEY := $(ECO_KEY)
 
 .PHONY: all synth floorplan gpl place cts grt route final views signoff ci ci-flow placed-odb \
   check-floorplan timing-report clock-report liberty-cross-check picture cell-counts clean-flow \
-  checks check-xcheck check-scan check-utilization check-clock check-power check-tm2 check-cases \
+  checks check-xcheck check-scan check-utilization check-clock check-power check-tm2 check-banks check-cases \
   revb-sources eco revb revb-views
 
 all: final views revb revb-views check-floorplan timing-report clock-report picture
@@ -228,7 +228,7 @@ export CHECKS_DIR
 
 checks:
 	status=0; \
-	for check in xcheck scan utilization clock power tm2; do \
+	for check in xcheck scan utilization clock power tm2 banks; do \
 	  echo "=== check-$$check"; \
 	  $(SUBMAKE) VARIANT=$(VARIANT) check-$$check || { status=1; echo "=== check-$$check FAILED"; }; \
 	done; \
@@ -258,6 +258,10 @@ check-power: final $(CHECK_SOURCES)
 check-tm2: final
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(RESULTS)/6_final.gds
 
+# bank enables of the RTL over every bench run
+check-banks: $(CHECK_SOURCES)
+	DESIGN=$(DESIGN) scripts/bank_check.sh
+
 # Each own check must fail on its bad input, and for its reason.
 CASES = tests/cases
 check-cases: export CHECKS_DIR = build/checks/cases
@@ -283,6 +287,12 @@ check-cases:
 	  env ODB=build/checks/cases/dense.odb openroad -no_init -no_splash -exit scripts/utilization.tcl
 	$(CASES)/expect_fail.sh 'unknown control output samples [1-9]' \
 	  scripts/xcheck.sh netlist $(CASES)/xcheck/clf_unreset.v
+	rm -rf build/checks/cases/read_held
+	mkdir -p build/checks/cases/read_held
+	cp -r rtl build/checks/cases/read_held/
+	patch -s -F0 -d build/checks/cases/read_held -p1 < $(CASES)/bank_check/read_held.patch
+	$(CASES)/expect_fail.sh 'bank [0-7] enabled with A_REN 1 and A_WEN 1' \
+	  env DESIGN=$(CASES)/bank_check/read_held.json scripts/bank_check.sh
 
 # revision B sources
 # The ECO's RTL and bench changes are patches in eco/, applied to a copy of

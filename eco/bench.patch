@@ -80,7 +80,23 @@
        fill_background(0, 400);
        need_turn(3);
        need_turn(9);
-@@ -1388,6 +1421,7 @@
+@@ -858,6 +891,7 @@
+       axi_transfer status;
+       int frame_a;
+       fill_calibration(12'h400, 12'h400);
++      clear_spare_bits();
+       for (int address = 0; address < WORDS; address++) begin
+         int turn = address / 16;
+         logic [31:0] word = '0;
+@@ -998,6 +1032,7 @@
+       axi_transfer clear;
+       clf_frame last_frame;
+       fill_calibration(12'h400, 12'h480);
++      clear_spare_bits();
+       fill_background(0, 500);
+       need_turn(5);
+       handover_map();
+@@ -1388,6 +1423,7 @@
      task automatic run_reset(bit core);
        bit axi = !core;
        fill_calibration(12'h400, 12'h500);
@@ -88,7 +104,7 @@
        fill_background(0, 1200);
        for (int turn = 0; turn < 16; turn++) need_turn(turn);
        for (int lane = 0; lane < LANES; lane++)
-@@ -1457,6 +1491,7 @@
+@@ -1457,6 +1493,7 @@
      // 9: aborted frames and drops
      task automatic run_abort();
        fill_calibration(12'h400, 12'h480);
@@ -96,7 +112,7 @@
        fill_background(0, 3000);
        need_turn(1);
        need_turn(2);
-@@ -1547,6 +1582,7 @@
+@@ -1547,6 +1584,7 @@
        timing = 1;
        frame_end_case();
        fill_calibration(12'h400, 12'hFFF);
@@ -104,7 +120,7 @@
        fill_background(0, 3000);
        need_turn(6);
        for (int lane = 0; lane < LANES; lane++)
-@@ -1734,8 +1770,82 @@
+@@ -1734,8 +1772,82 @@
        end
      endfunction
  
@@ -187,7 +203,7 @@
        for (int address = 0; address < WORDS; address++) begin
          background[address] = {1'b1, 10'h3F0, 8'd0, 13'd8191};
          background_needed[address] = 0;
-@@ -1877,12 +1987,31 @@
+@@ -1877,12 +1989,31 @@
            stage_frame(4, 13 + late);
          end
        end
@@ -219,7 +235,7 @@
        set_run(0);
        check_idle_status("after the edge frames");
        check_counters("after the edge frames");
-@@ -1997,6 +2126,7 @@
+@@ -2113,6 +2244,7 @@
  
        // counters from aborted frames and drops, cleared by any write
        fill_calibration(12'h400, 12'h400);

@@ -3,16 +3,17 @@
 # copy: a branch buffer, then a leaf driver (a fine gate copy or a leaf
 # buffer). A leaf holds at most seven registers, so that each lane's read
 # registers leave room on their leaves for revision B's flops. A fine gate
-# copy holds at most five within 30 um. The gate has drive 1 only, and its
-# slew grows by about 4 ps per fF. At 36 um one leaf routed to 19 fF and
-# 144 ps at the typical corner, against 13 to 15 fF for the next ones. A
+# copy holds at most four within 30 um. The gate has drive 1 only, and its
+# slew at the typical corner grows by about 4.3 ps per fF. With five, one
+# leaf whose gate the legalizer had moved 14 um aside routed to 15.8 fF and
+# 136 ps, against 13.6 fF at most for the others. A
 # copy drives at most four branch buffers within 140 um, about 40 fF with
 # their wire.
 export PRE_CTS_TCL = flow/clock_tree.tcl
 export CLOCK_LEAF_BUFFER = sg13g2_buf_2
 export CLOCK_LEAF_SIZE = 7
 export CLOCK_LEAF_SPAN = 60
-export CLOCK_GATE_LEAF_SIZE = 5
+export CLOCK_GATE_LEAF_SIZE = 4
 export CLOCK_GATE_LEAF_SPAN = 30
 export CLOCK_BRANCH_BUFFER = sg13g2_buf_4
 export CLOCK_BRANCH_SIZE = 8

@@ -1,4 +1,4 @@
-# hold repair on the routed layout
+# slew and hold repair on the routed layout
 # Hold read on global-route estimates came out about 25 ps better than on
 # the extracted layout, and the second setup repair and the antenna diodes
 # come after the flow's own hold repair. The routed wires are therefore
@@ -42,7 +42,12 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Slew limits are repaired first, because the flow's estimates fall short
+# of the routed wires on long nets. With them, a bank 8 data input had
+# routed to 0.598 ns at the slow corner, over the macro's limit.
 global_route -start_incremental
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_2_route_electrical_before_repair.rpt
+repair_design -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
@@ -87,3 +92,4 @@ while {[check_antennas] && $antenna_rounds < 3} {
 
 read_routed_parasitics route_hold_after
 report_hold "after repair"
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_2_route_electrical_after_repair.rpt

@@ -28,7 +28,10 @@ step() {
 
 # three groups in parallel, about 15 threads together
 # Only the third group writes or reads revision B's sources.
-step function signoff run signoff/clf.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 6 &
+(
+  step function signoff run signoff/clf.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 6
+  step banks make check-banks
+) &
 
 (
   step flow make ci-flow NUM_CORES=8
@@ -48,7 +51,7 @@ wait
 
 passed=0
 failed=0
-for name in function flow early floorplan cases revb_synth revb_sources revb_early revb_function; do
+for name in function banks flow early floorplan cases revb_synth revb_sources revb_early revb_function; do
   status=$(cat "build/ci/$name.status" 2>/dev/null || echo "FAILED: no status, the step did not end")
   echo "=== $name: $(cat "build/ci/$name.command" 2>/dev/null)"
   tail -n 30 "build/ci/$name.log" 2>/dev/null

@@ -1888,6 +1888,122 @@ module clf_tb;
       check_counters("after the edge frames");
       verify_registers("after the edge frames");
       verify_banks();
+      neighbour_compares();
+      single_bit_energies();
+      check_idle_status("after the compare and single-bit frames");
+      check_counters("after the compare and single-bit frames");
+      verify_banks();
+    endtask
+
+    // crystal (r, c) whose calibrated energy is exactly the given value,
+    // with the gain of its word chosen for it and the widest time window
+    function automatic void put_exact(int r, int c, int value, int phase);
+      int lane = c % 8;
+      int address = 32 * phase + 2 * r + c / 8;
+      int energy = value;
+      int gain = 12'h400;
+      if (value > 16383) begin
+        gain = 0;
+        for (int e = 16383; e > 0 && gain == 0; e--) begin
+          int step = (1024 * value + e - 1) / e;
+          if (step <= 4095 && e * step < 1024 * (value + 1)) begin
+            energy = e;
+            gain = step;
+          end
+        end
+      end
+      if (gain == 0) miss($sformatf("bench: no crystal word gives the energy %0d", value));
+      cal[lane][address] = {1'b0, 9'd511, 10'd512, 12'(gain)};
+      cal_loaded[lane][address] = 0;
+      put(r, c, energy, phase, 0);
+    endfunction
+
+    // Frames of phase bins 5 to 7 are sent three at a time, because the
+    // words of one crystal differ from frame to frame.
+    task automatic stage_batch(ref int phase);
+      stage_frame(phase, 15);
+      phase++;
+      if (phase == 8) send_batch(phase);
+    endtask
+
+    task automatic send_batch(ref int phase);
+      if (phase == 5) return;
+      load_needed();
+      set_run(1);
+      release_staged();
+      wait_quiet();
+      set_run(0);
+      phase = 5;
+    endtask
+
+    function automatic void clear_turn(int turn);
+      for (int r = 0; r < ROWS; r++) background[16 * turn + r] = {1'b0, 10'h200, 8'd0, 13'd8191};
+      need_turn(turn);
+    endfunction
+
+    // Pairs of neighbours, equal or one apart, in each direction of the seed
+    // rule and across every column, so that the pair's seed is decided by
+    // one compare. The values 0xAAAA and 0x5555 and one below each give
+    // every bit of that compare a pair in which it alone decides.
+    task automatic neighbour_compares();
+      int values[2] = '{32'hAAAA, 32'h5555};
+      int rows[4] = '{0, 1, 1, 1};
+      int columns[4] = '{1, 0, 1, -1};
+      int phase = 5;
+      int band = 0;
+      clear_turn(15);
+      write_settings(0, 0);
+      clear_map();
+      for (int d = 0; d < 4; d++) begin
+        int spacing = columns[d] == 0 ? 2 : 3;
+        int bands = rows[d] == 0 ? 8 : 5;
+        for (int offset = 0; offset < spacing; offset++)
+          for (int v = 0; v < 2; v++)
+            for (int order = 0; order < 3; order++) begin
+              int r = rows[d] == 0 ? 2 * band : 3 * band;
+              int first = order == 1 ? values[v] - 1 : values[v];
+              int second = order == 2 ? values[v] - 1 : values[v];
+              for (int c = offset + (columns[d] < 0 ? 1 : 0); c + (columns[d] > 0 ? 1 : 0) < COLUMNS; c += spacing) begin
+                put_exact(r, c, first, phase);
+                put_exact(r + rows[d], c + columns[d], second, phase);
+              end
+              band++;
+              if (band == bands) begin
+                stage_batch(phase);
+                clear_map();
+                band = 0;
+              end
+            end
+        if (band > 0) begin
+          stage_batch(phase);
+          clear_map();
+          band = 0;
+        end
+      end
+      send_batch(phase);
+    endtask
+
+    // A seed beside a crystal of each single-bit energy, 1 to 32768, in every
+    // lane, so that each bit alone makes an energy non-zero and adds it to a
+    // cluster sum. Seed rows 0, 3, 6, 9 and 12 have the crystal below, row 15
+    // above.
+    task automatic single_bit_energies();
+      int phase = 5;
+      clear_turn(15);
+      write_settings(0, 0);
+      for (int f = 0; f < 3; f++) begin
+        clear_map();
+        for (int i = 0; i < 6; i++)
+          for (int j = 0; j < 8; j++) begin
+            int r = 3 * i;
+            int c = 2 * j + i % 2;
+            int slot = 6 * f + 2 * (i / 2) + c / 8;
+            put_exact(r, c, 65516, phase);
+            put_exact(i < 5 ? r + 1 : r - 1, c, 1 << (slot % 16), phase);
+          end
+        stage_batch(phase);
+      end
+      send_batch(phase);
     endtask
 
     // 12: register map and AXI behaviour

@@ -140,7 +140,7 @@ The project needs these tools as installed on the build machine:
 |---|---|
 | `rtl/` | the RTL, one module per file, top `clf` |
 | `model/` | the reference model used by the bench, and the seed-count search |
-| `tb/` | the self-checking testbench, twelve runs |
+| `tb/` | the self-checking testbench (twelve runs), and the bank enable check built around it |
 | `eco/` | revision B's changes to the RTL and the bench, as patches |
 | `designs/` | the design description of revision B |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's copy |
@@ -158,8 +158,9 @@ The project needs these tools as installed on the build machine:
     make revb            # revision B: the ECO on revision A's routed database
     make ci-flow         # through global placement, with the flow's checks
     make check-floorplan # floorplan and scan targets on the placed design
+    make check-banks     # bank enables of the RTL over every bench run
     make check-cases     # each own check on its bad input
-    make kit-liberty-report  # the final layout timed with the kit's own Liberty, after sign-off
+    make liberty-cross-check # the final layout timed with the platform's older Liberty, after sign-off
     scripts/ci.sh        # the test command that CI runs
 
 Build results go to `build/`, which is not committed. `make signoff` writes
