@@ -357,11 +357,14 @@ check-floorplan: place
 # reports
 # functional timing at the slow and fast corners, with the worst paths into
 # the banks
+TIMING_STAGES = $(if $(filter revb,$(VARIANT)),6_final,3_place 4_cts 6_final)
 timing-report: final
-	for stage in 3_place 4_cts 6_final; do \
+	for stage in $(TIMING_STAGES); do \
 	  $(ORFS) run RUN_SCRIPT=flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_$$stage \
-	    REPORT_STAGE=$$stage REPORT_SDC=constraints/clf_func.sdc || exit 1; \
+	    REPORT_STAGE=$$stage REPORT_SDC=constraints/clf_func.sdc SIGNOFF_DIR=$(CHECK_SIGNOFF_OUT) || exit 1; \
 	done
+	$(ORFS) run RUN_SCRIPT=flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_6_final_shift \
+	  REPORT_STAGE=6_final REPORT_SDC=constraints/clf_shift.sdc SIGNOFF_DIR=$(CHECK_SIGNOFF_OUT)
 
 # the final layout timed with the platform's older Liberty, after a
 # sign-off run

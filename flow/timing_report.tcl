@@ -8,11 +8,18 @@ if {$::env(REPORT_STAGE) ne "3_place"} {
 read_sdc $::env(REPORT_SDC)
 
 # parasitics of the stage
-# The final layout is extracted with the flow's nominal rules, which sign-off
-# spreads by corner, so these figures are a guide only.
+# The final layout takes sign-off's parasitics of each corner where a
+# sign-off run has left them. The flow's own extraction is nominal, so its
+# figures are a guide only.
+set signoff_spef [expr {[info exists ::env(SIGNOFF_DIR)] ? "$::env(SIGNOFF_DIR)/parasitics" : ""}]
 switch -glob $::env(REPORT_STAGE) {
   6_* {
-    read_spef $::env(RESULTS_DIR)/6_final.spef
+    if {$signoff_spef ne "" && [file exists $signoff_spef/fast_1p32V_m40C.spef]} {
+      read_spef -corner slow $signoff_spef/slow_1p08V_125C.spef
+      read_spef -corner fast $signoff_spef/fast_1p32V_m40C.spef
+    } else {
+      read_spef $::env(RESULTS_DIR)/6_final.spef
+    }
   }
   default {
     estimate_parasitics -placement
