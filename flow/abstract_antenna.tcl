@@ -271,8 +271,25 @@ set found [lef_antenna $readback]
 if {[lsort [dict keys $found]] ne [lsort [dict keys $antenna]]} {
   error "signal pins read back: [dict size $found], annotated: [dict size $antenna]"
 }
+# A figure may read back a few ten-thousandths of a um2 off (117.4280 for
+# 117.4276 on one net), so the figures are compared to 0.001 um2.
+proc same_statements {found written} {
+  set found [lsort -index 0 [lsort -index 2 $found]]
+  set written [lsort -index 0 [lsort -index 2 $written]]
+  if {[llength $found] != [llength $written]} {
+    return 0
+  }
+  foreach a $found b $written {
+    lassign $a key_a value_a layer_a
+    lassign $b key_b value_b layer_b
+    if {$key_a ne $key_b || $layer_a ne $layer_b || abs($value_a - $value_b) > 0.001} {
+      return 0
+    }
+  }
+  return 1
+}
 dict for {pin statements} $written {
-  if {[lsort [dict get $found $pin]] ne [lsort $statements]} {
+  if {![same_statements [dict get $found $pin] $statements]} {
     error "$pin reads back as {[dict get $found $pin]}, written as {$statements}"
   }
 }
