@@ -106,6 +106,31 @@ for test in idle workload; do
   [ -n "$from" ] && [ -n "$to" ] || fail "+test=$test prints no stream window"
   timeout 3600 $out/obj/power_dump +test=$test +vcd=$out/$test.vcd +from_ns=$from +to_ns=$to >$out/$test.dump.log 2>&1 ||
     fail "+test=$test with dump ended badly, see $out/$test.dump.log"
+
+  # OpenSTA's reader takes an identifier code that starts with '#' for a
+  # time where it follows a real value ("stoll" on revision B's idle run),
+  # and Verilator hands out such codes, so every code gets a prefix.
+  python3 - $out/$test.vcd <<'EOF' || fail "cannot rewrite the identifier codes of $out/$test.vcd"
+import os, sys
+path = sys.argv[1]
+with open(path) as source, open(path + ".tmp", "w") as target:
+    body = False
+    for line in source:
+        text = line.rstrip("\n")
+        if not body:
+            fields = text.split()
+            if fields[:1] == ["$var"]:
+                fields[3] = "Q" + fields[3]
+                text = text[:len(text) - len(text.lstrip())] + " ".join(fields)
+            body = "$enddefinitions" in text
+        elif text[:1] in ("b", "B", "r", "R"):
+            value, code = text.split()
+            text = value + " Q" + code
+        elif text[:1] in ("0", "1", "x", "z", "X", "Z"):
+            text = text[0] + "Q" + text[1:]
+        target.write(text + "\n")
+os.replace(path + ".tmp", path)
+EOF
   ODB=$database VCD=$out/$test.vcd SCOPE=power_dump/bench/dut \
     openroad -no_init -no_splash -threads 3 -exit scripts/idle_power.tcl >$out/$test.power.log 2>&1 ||
     fail "power analysis of $test failed, see $out/$test.power.log"
