@@ -56,16 +56,17 @@ for the mean clock arrival, so the SDC handed over is written out from a
 timing session with those references resolved. The SRAM has no -40 C view,
 and its -55 C view stands in at the fast corner.
 
-The timing views are written with the standard-cell Liberty that the flow
-and sign-off use, the copy in the OpenROAD platform (revision 0.1.3). The
-kit's own Liberty (revision 0.1.4) has the same delay tables but gives pin
-capacitance as a range. Timed with it on the same layout and parasitics
-(``make kit-liberty-report``), the worst hold slack at the fast corner is
--0.1 ps in revision A and -0.4 ps in revision B instead of +22.9 ps, at the
-scan input of ``cluster.row_energy[248]``, and the worst setup slack at the
-slow corner is +51 ps and +54 ps instead of +160 ps and +163 ps (runs, Timing
-with the kit's Liberty). A chip that is timed with the kit's revision must
-allow for this.
+The timing views are written with the kit's standard-cell Liberty (revision
+0.1.4), which the flow and sign-off read too. The OpenROAD platform carries
+an older copy (revision 0.1.3) with a single capacitance for each pin, and
+delay tables that differ from the kit's by up to 4.2 ps (runs, Standard-cell
+views of the platform and the kit). A chip timed with the platform's copy
+reads the block as a little better. On the same layout and parasitics
+(``make liberty-cross-check``), it gives +0.057 ns of hold at the fast
+corner and +0.236 ns of setup at the slow corner in revision A (+0.057 and
++0.234 ns in revision B), against sign-off's +0.025 and +0.108 ns with the
+kit's files (Release 1.1 run). The kit's figures are the ones that the
+block is signed off with.
 
 Every signal pin of the abstract carries antenna data:
 ``ANTENNAGATEAREA`` on inputs, ``ANTENNADIFFAREA`` on outputs, and
@@ -132,22 +133,22 @@ straps. A chip grid with a coarser pitch must allow for the longer stretches
 of TopMetal1 between crossings. ``scripts/power_sources.py`` writes these
 feed points for sign-off (400 for VDD, 425 for VSS).
 
-.. list-table:: Worst static drop in the block (runs, Release 1.0)
+.. list-table:: Worst static drop in the block (runs, Release 1.1)
    :header-rows: 1
 
    * - revision
      - VDD
      - VSS
    * - A
-     - 0.704 mV (0.059%)
-     - 0.601 mV (0.050%)
+     - 0.558 mV (0.047%)
+     - 0.569 mV (0.047%)
    * - B
-     - 0.703 mV (0.059%)
-     - 0.600 mV (0.050%)
+     - 0.557 mV (0.046%)
+     - 0.568 mV (0.047%)
 
 Sign-off computes the drop at 1.20 V with each revision's power over the
-workload (32.1 and 32.0 mW). The worst point of each rail is a clock buffer
-at about (1435, 873) um. Both revisions are well within the block's 1.5%.
+workload (33.7 and 33.6 mW). The worst point of each rail is a clock buffer
+at about (1209, 901) um. Both revisions are well within the block's 1.5%.
 
 Clocks
 ------
@@ -168,8 +169,8 @@ than its ``clk`` edge adds to the setup slack of paths from ``clk`` to
 ``aclk`` and takes the same from their hold slack, and the reverse holds for
 paths from ``aclk`` to ``clk``. The slacks are those of sign-off's layout,
 parasitics and constraints, uncertainty included, in both revisions and in
-both modes (``reports/clock_alignment_*.rpt`` of the views, Release 1.0
-run).
+both modes (``reports/clock_alignment_*.rpt`` of the views, Release 1.1
+run, with the kit's Liberty).
 
 .. list-table:: Worst slack between the clocks, ``func`` mode (ps)
    :header-rows: 1
@@ -183,46 +184,45 @@ run).
      - bounds
    * - ``clk`` to ``aclk``
      - setup
-     - 2483
-     - 3035
-     - 2483
-     - 3033
+     - 2297
+     - 2955
+     - 2297
+     - 2956
      - how early ``aclk`` may be
    * - ``clk`` to ``aclk``
      - hold
-     - 324
-     - 74
-     - 322
-     - 74
+     - 348
+     - 78
+     - 348
+     - 78
      - how late ``aclk`` may be
    * - ``aclk`` to ``clk``
      - setup
-     - 3156
-     - 5452
-     - 3153
-     - 5451
+     - 2674
+     - 5256
+     - 2673
+     - 5256
      - how late ``aclk`` may be
    * - ``aclk`` to ``clk``
      - hold
-     - 399
-     - 165
-     - 402
-     - 165
+     - 497
+     - 187
+     - 497
+     - 187
      - how early ``aclk`` may be
 
-The ``aclk`` pin's edge may therefore arrive at most 74 ps after and at most
-164 ps before the matching ``clk`` edge, at every corner. Both limits are
+The ``aclk`` pin's edge may therefore arrive at most 78 ps after and at most
+186 ps before the matching ``clk`` edge, at every corner. Both limits are
 set by hold at the fast corner. In ``shift`` mode the hold slacks are the
 same and the setup slacks larger.
 
 Insertion delay from either clock pin to the registers is at most 2.7 ns at
 the slow corner, to match the deserializers' capture flops. The ``aclk`` tree
-is balanced against the ``clk`` tree. In the Release 1.0 run the latest sink
-is at 2.470 ns on ``clk`` and 2.063 ns on ``aclk`` at the slow corner
-(2.468 ns on ``clk`` in revision B). The mean arrival at the registers, from
-which the port budgets count, is 1.938 ns on ``clk`` and 1.864 ns on
-``aclk`` (1.936 and 1.865 ns in revision B). The specification (Clock
-structure) gives the tree's figures.
+is balanced against the ``clk`` tree. In the Release 1.1 run the latest sink
+is at 2.462 ns on ``clk`` and 1.981 ns on ``aclk`` at the slow corner in
+both revisions. The mean arrival at the registers, from which the port
+budgets count, is 1.933 ns on ``clk`` and 1.825 ns on ``aclk`` in both. The
+specification (Clock structure) gives the tree's figures.
 
 During scan shift both pins must carry the same 25 MHz clock in phase, so
 the divider on the chip must be bypassed in shift.
@@ -255,7 +255,7 @@ Scan
 ----
 
 The block has full scan in 8 chains, from ``scan_in[7:0]`` to
-``scan_out[7:0]`` on the south edge. In revision A of the Release 1.0 run the
+``scan_out[7:0]`` on the south edge. In revision A of the Release 1.1 run the
 chains hold 6,650 flops, 832 in chains 3 and 7 and 831 in each of the others,
 and chain 7 passes from the ``clk`` tree to the ``aclk`` tree through the one
 lockup latch. Revision B's chains hold 831 to 834 flops (Revision B).

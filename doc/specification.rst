@@ -320,8 +320,8 @@ cells, and the logic is neither padded nor cut to meet the estimate. The
 planned size of 64,000 cells in the sign-off configuration is a ceiling, not
 the estimate. The size check allows 1.5 times the planned size, and the
 setting is twice the estimate because synthesis settings alone move the count
-by about half. The size check of the Release 1.0 run counted 37,098 cells of
-revision A, buffers and ties aside (runs, Release 1.0).
+by about half. The size check of the Release 1.1 run counted 37,107 cells of
+revision A, buffers and ties aside (runs, Release 1.1).
 
 Pipeline and latency
 --------------------
@@ -392,12 +392,33 @@ The data path's lane address comes from the crystal index and phase registers
 of the input stage, which need the same padding ahead of their fan-out to the
 eight banks, as do the lane bank enables.
 
-A lane bank is enabled only for a crystal with non-zero energy. Bank 8 is read
-only for a row that holds a seed candidate (a calibrated energy of at least
-``SEED_THR`` and above 0). With null frames no bank is enabled.
+A bank is enabled at a ``clk`` edge when its ``A_MEN`` is high. An enabled
+edge is a read, with ``A_REN`` high and ``A_WEN`` low, or a write, with
+``A_WEN`` high and ``A_REN`` low. While ``A_MEN`` is low, ``A_REN`` and
+``A_WEN`` are free. The banks are enabled only in the following cases, so
+with null frames no bank is enabled.
+
+* A crystal of an accepted frame whose energy field is non-zero enables its
+  lane bank for a read of word ``32*p + k`` at its S2 edge (Pipeline and
+  latency), the edge after the input register takes it. No other crystal
+  enables a lane bank, including those of the valid cycles that frame control
+  ignores.
+* Bank 8 is read once for each row of a frame that holds a seed candidate (a
+  calibrated energy of at least ``SEED_THR`` and above 0, with the working
+  copy of the settings that the frame uses), at word ``16*turn + r``, and for
+  no other row. The reads of a frame come in row order and before its sum
+  leaves, and those of one frame come before those of the next.
+* A served AXI bank access enables only its own bank, at its word, in exactly
+  one ``clk`` cycle between the handshake of its last channel and the rise of
+  its response valid. A bank write enables it for a write and a bank read for
+  a read.
 
 AXI access to a bank is served only while ``STATUS.IDLE`` is 1. Otherwise it
-ends with SLVERR and changes nothing.
+ends with SLVERR, changes nothing and enables no bank. A reset during the
+access is the one exception. A bank write that a core reset answers with
+SLVERR may or may not have been done, and a request that the core took before
+an AXI reset completes without a response (Interface document, Resets), so
+each of them enables its bank in at most one cycle.
 
 Clocks and resets
 -----------------
@@ -727,16 +748,18 @@ Every net, clock nets included, drives at most 8 loads. The ``clk`` tree has
 be two of those five rather than added to them. The RTL holds 26 region gates
 (two for each lane, one for bank 8's read register, one for each classifier,
 two for compaction, and one each for the clustering core, the output and the
-AXI side). Synthesis adds 80 fine gates on register enables. Of the 1,885
-``sg13g2_slgcp_1`` cells in the final netlist of the Release 1.0 run, 1,720
+AXI side). Synthesis adds 80 fine gates on register enables. Of the 2,136
+``sg13g2_slgcp_1`` cells in the final netlist of the Release 1.1 run, 1,963
 are the fine gates and their copies. They were counted as every such cell
-that is neither a region gate (instance ``*.gate``) nor one of its 139 copies
+that is neither a region gate (instance ``*.gate``) nor one of its 147 copies
 (``*.gate_1`` and so on).
 
 The only clock gate cell is ``sg13g2_slgcp_1``, which takes 0.36 ns into
 39 fF but 0.72 ns into 120 fF at the slow corner. Each region gate is
 therefore cloned at the second-to-last buffer level, and every clone drives at
 most about 40 fF. The trunk is budgeted segment by segment from the routed RC.
+A fine gate copy drives at most four registers within 30 um, which keeps its
+clock-pin slew well under the limit, because the gate has drive 1 only.
 Every leaf that is not a fine gate copy drives at most seven registers, so
 that each lane's revision B flop can join the leaf of the lane's window flag
 without a new leaf or a ninth load. The read registers of a lane are behind a
@@ -747,7 +770,7 @@ The ``aclk`` tree serves the AXI slave (122 sinks) and is balanced
 against ``clk``, so that the handshakes between the two clocks, which are
 timed as synchronous paths, see only the skew between leaves.
 
-The final tree meets the cap. The figures below are from the Release 1.0 run
+The final tree meets the cap. The figures below are from the Release 1.1 run
 (``scripts/clock_insertion.sh``), taken as the late arrival of the rising
 edge with the 5% derate and sign-off's extracted parasitics. A sink is a
 register, latch or bank clock pin, and the banks count as one region.
@@ -762,27 +785,30 @@ register, latch or bank clock pin, and the banks count as one region.
      - regions over 2.7 ns
    * - ``clk``
      - 6,538
-     - 1.155 to 2.470
-     - 1.315
+     - 1.154 to 2.462
+     - 1.308
      - 0 of 19
    * - ``aclk``
      - 122
-     - 1.573 to 2.063
-     - 0.490
+     - 1.577 to 1.981
+     - 0.404
      - 0 of 2
 
-The banks stay on the root and are clocked first (1.155 to 1.236 ns), so that
+The banks stay on the root and are clocked first (1.154 to 1.291 ns), so that
 the early clock covers most of their input hold (Bank input hold). Without
-them the registers lie between 1.679 and 2.470 ns, and sign-off gives
-0.741 ns of skew between registers, without the derate. The latest sinks are
-in the clustering core. At the fast corner the ``clk`` sinks lie between 0.471
-and 0.963 ns. Revision B adds eight ``clk`` sinks (6,546), and its latest sink
-is at 2.468 ns at the slow corner.
+them the registers lie between 1.647 and 2.462 ns, and sign-off gives
+0.760 ns of skew between registers, without the derate. The latest sinks are
+in the clustering core. At the fast corner the ``clk`` sinks lie between 0.467
+and 0.959 ns. Part of the spread comes from region gate copies that drive
+more than the planned 40 fF. One copy in the clustering core drives 63 fF and
+takes 0.195 ns at the fast corner, against 0.092 ns for a copy with 16 fF.
+Revision B adds eight ``clk`` sinks (6,546), and its latest sink is at
+2.462 ns at the slow corner.
 
 Sign-off judges clock-pin slew at the typical corner, against 150 ps. The
-worst is 144.5 ps in both revisions, on a register of the output FIFO. The
-same pin sees 232 ps at the slow corner, which the slew check of that corner
-passes.
+worst is 116.6 ps in revision A, on a register of the clustering core's row
+buffer. The same pin sees 186 ps at the slow corner, which the slew check of
+that corner passes.
 
 Power grid
 ----------
@@ -926,8 +952,9 @@ register set of the memory engine and after the input stage's crystal index,
 phase and enable registers, ahead of the fan-out to the banks. Hold is
 repaired at both corners. In the final tree the early bank clock (Clock
 structure) covers most of the requirement, and the worst hold slack at the
-bank inputs in the Release 1.0 run is +0.037 ns at the fast corner and
-+0.131 ns at the slow corner.
+bank inputs in the Release 1.1 run is +0.073 ns at the fast corner and
++0.255 ns at the slow corner. The flow repairs hold once more on the
+extracted wires after detailed routing, with a margin of 40 ps.
 
 Long wires
 ~~~~~~~~~~

@@ -108,6 +108,28 @@ are estimated from placement or global routing, as the column says.
      - 0
      - 0 (DRC deck)
      - 57.4% utilization
+   * - first build with the kit's Liberty
+     - ``0df7287``, revision B with ``eco/rtl.patch``
+     - ``3fd6270`` with the routed stage of ``1e48f6d``, clean checkout
+     - GDS and full sign-off of both revisions, electrical failed
+     - extracted
+     - +0.197, B +0.195
+     - 0.00
+     - +0.034
+     - 0
+     - 0 (DRC deck)
+     - 58.1% utilization
+   * - Release 1.1
+     - ``0df7287``, revision B with ``eco/rtl.patch``
+     - ``9b7e32a``, clean checkout
+     - GDS and full sign-off of both revisions, record failed and renewed
+     - extracted
+     - +0.108, B +0.106
+     - 0.00
+     - +0.025, B +0.029
+     - 0
+     - 0 (DRC deck)
+     - 58.1% utilization
 
 Records
 -------
@@ -124,4 +146,6 @@ Records
    mutant_survivors
    abstract_antenna
    kit_liberty
+   kit_views
    release_1_0
+   release_1_1

@@ -3,9 +3,10 @@ Timing with the kit's Liberty
 
 The flow and sign-off read the standard-cell Liberty that the OpenROAD
 platform carries, which is revision 0.1.3 of the kit's files. The kit itself
-holds revision 0.1.4. The two have the same delay and constraint tables, but
-0.1.4 gives each input pin's capacitance as a range (for example 0.00265 to
-0.00305 pF where 0.1.3 gives 0.00288 pF), so a timer takes the smaller
+holds revision 0.1.4. Their delay and constraint tables differ by a few
+picoseconds in ten cells (runs, Standard-cell views of the platform and the
+kit), and 0.1.4 gives each input pin's capacitance as a range (for example
+0.00265 to 0.00305 pF where 0.1.3 gives 0.00288 pF), so a timer takes the smaller
 figure on early paths and the larger one on late paths. This came to light
 while the views' clock alignment report was being built. The views then read
 0.1.4 and gave 29 ps less hold slack between ``clk`` and ``aclk`` than
@@ -67,3 +68,13 @@ platform's files, and both revisions pass there. A fix would be a hold margin
 of about 10 ps more in the flow's repair, or delay on these three paths, and
 either needs a full rebuild of both revisions. This stays open as a weakness,
 and the integration notes tell the chip what to allow for.
+
+Release 1.1 rebuilt both revisions with the kit's 0.1.4 files in the flow,
+the views and sign-off (runs, Release 1.1). ``make kit-liberty-report`` gave
+way to ``make liberty-cross-check``, which times the final layout with the
+platform's 0.1.3 copy instead. On the Release 1.1 layout, with that run's
+sign-off parasitics, it gives +0.057 ns of hold at the fast corner and
++0.236 ns of setup at the slow corner in revision A, and +0.057 and
++0.234 ns in revision B, in both modes, where sign-off reads +0.025 and
++0.108 ns (+0.029 and +0.106 ns in B) with the kit's files. The older copy
+still reads the block as better by about 30 ps of hold.

@@ -31,6 +31,16 @@ failed as expected.
    * - four-state reset (``scripts/xcheck.sh``)
      - a netlist in which one control register has no reset
      - ``clf_unreset: unknown control output samples 552``
+   * - bank enables (``scripts/bank_check.sh``)
+     - a copy of the RTL in which every lane holds its bank's ``A_REN`` high
+     - ``bank 0 enabled with A_REN 1 and A_WEN 1`` (546 violations in the
+       bank run)
+
+The bank enable case was added later, and its row comes from ``make
+check-cases`` on the working tree after commit ``1e48f6d``, in which all seven
+cases failed as expected in 25 s. Its patch is applied to a copy of ``rtl/``
+under ``build/checks/cases``, and its design description runs the bank run
+alone.
 
 The cases and their generators are in ``tests/cases/``. CI runs them at every
 landing.

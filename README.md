@@ -11,49 +11,78 @@ dead-crystal mask, follows as an ECO.
 
 ![Routed block](runs/clf_routed.png)
 
-The picture is the routed layout of revision A, the same in the second full
-pass and the Release 1.0 run: banks 0 to 3 along the north edge, banks 7 to 4
-along the south edge, bank 8 on the east edge, crystal stream pins on the
-west edge, link pins on the east, and the TopMetal1 supply straps across the
-die.
+The picture is the routed layout of revision A in the Release 1.1 run:
+banks 0 to 3 along the north edge, banks 7 to 4 along the south edge, bank 8
+on the east edge, crystal stream pins on the west edge, link pins on the
+east, and the TopMetal1 supply straps across the die.
 
 ## Status
 
-Release 1.0: both revisions are **signed off**. A fresh clone of commit
-`d1c481e` ran `make signoff` with 8 threads in 140 minutes. It rebuilt
-revision A (RTL of `0df7287`) and revision B (an ECO of 39 cells on revision
-A's routed database) to GDS, and each got SIGNOFF PASS against the locked
-limits, with all six of the project's own checks passing and its hand-off
-views written. Runs with `--release` passed too (runs, Release 1.0).
+Release 1.1: both revisions got SIGNOFF PASS with the kit's standard-cell
+Liberty, on the databases of a clean-clone run, in a sign-off run that
+renewed the record. A clean clone of commit `9b7e32a` ran `make signoff` with 8
+threads. It rebuilt revision A (RTL of `0df7287`) and revision B (an ECO of
+38 cells on revision A's routed database) to GDS. Each revision then failed
+only sign-off's record check, because the count of endpoints under the
+timing exceptions moved with the new clock tree. Sign-off run again with
+`--record` on the same databases gave SIGNOFF PASS for both, and
+`runs/signoff.csv` holds those figures (`9441438`). Two own
+steps that stopped in the run were fixed and run again on its databases
+(runs, Release 1.1). The clean-clone run has not been repeated since.
 `signoff/pending` has no open row.
 
-## Release 1.0
+## Release 1.1
 
-The figures of this README and of `doc/` come from the Release 1.0 run of
-commit `d1c481e`. The release closes these items:
+The figures of this README and of `doc/` come from the Release 1.1 run, a
+clean clone of commit `9b7e32a`, unless a figure names another run. The
+release rebuilds both revisions with the kit's standard-cell Liberty
+(revision 0.1.4) in the flow, the views and sign-off, with the RTL of
+`0df7287` and the same locked limits (runs, Release 1.1).
 
-- both revisions signed off with the locked outline goal and the block's
-  1.5% share of the static drop;
-- hand-off views of both revisions: GDS, netlist, abstract with antenna data
-  on every signal pin, Liberty per corner, sign-off's SPEF, SDC for `func`
-  and `shift`, sign-off's timing reports, the `clk` to `aclk` alignment
-  reports, and full-load and idle power;
-- the integration notes' alignment window for the two clock pins (`aclk` at
-  most 74 ps late and 164 ps early);
-- each revision's own checks in a folder of its own.
+| figure | Release 1.0, A | Release 1.1, A | Release 1.1, B |
+|---|---|---|---|
+| setup, slow corner | +0.160 ns (+0.051 ns with 0.1.4) | +0.108 ns | +0.106 ns |
+| hold inside the block, fast corner | +0.023 ns (-0.000 ns with 0.1.4) | +0.025 ns | +0.029 ns |
+| hold at the bank inputs, fast corner | +0.037 ns | +0.073 ns | +0.073 ns |
+| clock-pin slew, typical corner | 144.5 ps | 116.6 ps | 116.6 ps |
+| clock insertion, slow corner | 2.470 ns | 2.462 ns | 2.462 ns |
+| idle over full-load cell power | 13.57% | 13.74% | 13.78% |
+| placed standard cells | 52,035 | 52,980 | 53,018 |
+| cells added or moved by the ECO | 39 and 0 (B) | | 38 and 0 |
+
+The release closes these items:
+
+- every step reads the kit's Liberty, and a cross-check times the final
+  layout with the platform's older copy (`make liberty-cross-check`);
+- a slew and hold repair on the extracted wires after detailed routing,
+  which brings hold to at least +20 ps at the fast corner inside the block
+  and at the bank inputs;
+- fine gate copies of at most four registers, which bring the clock-pin
+  slew under 135 ps;
+- a check of every bank enable against the specification's rule
+  (`make check-banks`), which catches the power-only mutant survivors, and
+  bench tests for three survivors of seed 5;
+- revision B's mask logic drawn at seeds 2 to 8, with every mask mutant
+  caught or proved equivalent;
+- the integration notes' alignment window for the two clock pins measured
+  again with the kit's files (`aclk` at most 78 ps late and 186 ps early,
+  where Release 1.0 gave 74 and 164 ps).
 
 These stay open or weak:
 
-- Hold margins are thin: +0.023 ns inside the block and +0.037 ns at the
-  bank inputs, at the fast corner.
-- The worst clock-pin slew is 144.5 ps against sign-off's 150 ps.
-- The block is closed and signed off with the platform's copy of the kit's
-  Liberty (revision 0.1.3). The kit's revision 0.1.4 gives pin capacitance as
-  a range, and with it the worst hold slack reads -0.1 ps (revision B
-  -0.4 ps) at the fast corner and the worst setup slack +51 ps at the slow
-  corner (runs, Timing with the kit's Liberty).
-- Five mutants survive at the default draw (runs, mutant survivors), and no
-  mutant was drawn in revision B's mask logic.
+- The clean-clone run of `make signoff` gave SIGNOFF FAIL on the record
+  check alone, and the run was not repeated after the record was renewed.
+- Hold is +0.025 ns inside the block at the fast corner, 5 ps above the
+  release's target, and sign-off reads 12 ps less than the flow's own
+  routed repair does.
+- The spread between registers is 0.76 ns at the slow corner. Region gate
+  copies that drive more than their planned 40 fF are one cause, and it was
+  not brought down.
+- The technology LEF, cell LEF and cell GDS stay the platform's. The block's
+  DEF names the platform's via rule and can be read only with the platform's
+  technology LEF (runs, Standard-cell views of the platform and the kit).
+- Three mutants survive at the default draw beyond those that the bank
+  check catches (runs, Surviving mutants).
 - At N = 4 no stream reaches the seed queue's frame-end bypass or its drop
   rules. A bounded check found none, and an unbounded proof did not finish.
 - Scan shift needs `aclk` equal to `clk`, so the chip must bypass its
@@ -61,6 +90,15 @@ These stay open or weak:
 - The ECO's fallback for a full clock leaf was never exercised.
 - The abstract's antenna data has not been tried in a chip-level antenna
   check.
+
+## Release 1.0
+
+Release 1.0, a clean clone of commit `d1c481e`, gave SIGNOFF PASS for both
+revisions with the platform's copy of the standard-cell Liberty (revision
+0.1.3), with hand-off views and every own check passing (runs, Release
+1.0). It stays buildable from that commit. With the kit's revision 0.1.4 on
+its layout, hold read -0.1 ps (revision B -0.4 ps) at the fast corner
+(runs, Timing with the kit's Liberty), which Release 1.1 fixes.
 
 ## RTL freeze
 
@@ -90,39 +128,39 @@ uncertainty.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup, slow corner | 7.142 ns, slack >= 0 | +0.160 ns (registers to registers +0.491 ns) | Release 1.0 run |
-| hold, every corner | slack >= 0 | +0.023 ns fast, +0.046 ns slow; bank inputs +0.037 ns fast, +0.131 ns slow | Release 1.0 run |
-| AXI clock | 14.284 ns, synchronous with `clk` | met in every mode and corner | Release 1.0 run |
-| uncertainty, port budgets, derates, modes | as locked | sdc, constrained, exceptions and clocks pass in `func` and `shift`; port skew 0.349 ns | Release 1.0 run |
-| full scan, 8 chains | 8 chains | 8 chains of 831 or 832 flops, one lockup latch; shift simulation passes | Release 1.0 run, `scripts/scan_shift.sh` |
-| clock gating throughout | region and register gates | 26 region gates in RTL and 80 fine gates from synthesis, both cloned in the tree | Release 1.0 run |
-| outline | about 1.5:1, 50% | 1.52, 49.7% at the floorplan, 53.7% placed, 57.4% routed | Release 1.0 run |
+| core clock, setup, slow corner | 7.142 ns, slack >= 0 | +0.108 ns | Release 1.1 run |
+| hold, every corner | slack >= 0 | +0.025 ns fast, +0.128 ns slow; bank inputs +0.073 ns fast, +0.255 ns slow | Release 1.1 run, `make timing-report` for the banks |
+| AXI clock | 14.284 ns, synchronous with `clk` | met in every mode and corner | Release 1.1 run |
+| uncertainty, port budgets, derates, modes | as locked | sdc, constrained, exceptions and clocks pass in `func` and `shift`; port skew 0.357 ns | Release 1.1 run |
+| full scan, 8 chains | 8 chains | 8 chains of 831 or 832 flops, one lockup latch; shift simulation passes | Release 1.1 run, `scripts/scan_shift.sh` |
+| clock gating throughout | region and register gates | 26 region gates in RTL and 80 fine gates from synthesis, both cloned in the tree | Release 1.1 run |
+| outline | about 1.5:1, 50% | 1.52, 49.7% at the floorplan, 53.8% placed, 58.1% routed | Release 1.1 run |
 | pins by side, layers, macro orientation | as required | passes | `make check-floorplan` |
-| static IR drop | 3% per rail, block share 1.5% | 0.059% (0.70 mV) with feeds at the chip's strap crossings | Release 1.0 run |
-| DRC, LVS | clean | clean (SRAMs as the kit's black boxes) | Release 1.0 run |
-| clock insertion delay | 2.7 ns | 2.470 ns slow; clock-pin slew 144.5 ps against 150 ps at the typical corner | Release 1.0 run, `scripts/clock_insertion.sh` |
-| idle power | 15% of full load | 13.57% (4.22 mW over 31.10 mW) | Release 1.0 run, `scripts/idle_power.sh` |
-| full-load power | | 32.1 mW over the workload stream | Release 1.0 run |
-| latency | 15 cycles | 13 | Release 1.0 run, bench workload |
-| frame interval | 32 cycles | 32 | Release 1.0 run, bench workload |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | Release 1.0 run |
+| static IR drop | 3% per rail, block share 1.5% | 0.047% (0.57 mV) with feeds at the chip's strap crossings | Release 1.1 run |
+| DRC, LVS | clean | clean (SRAMs as the kit's black boxes) | Release 1.1 run |
+| clock insertion delay | 2.7 ns | 2.462 ns slow; clock-pin slew 116.6 ps against 150 ps at the typical corner | Release 1.1 run, `scripts/clock_insertion.sh` |
+| idle power | 15% of full load | 13.74% (4.43 mW over 32.21 mW) | Release 1.1 run, `scripts/idle_power.sh` |
+| full-load power | | 33.7 mW over the workload stream | Release 1.1 run |
+| latency | 15 cycles | 13 | Release 1.1 run, bench workload |
+| frame interval | 32 cycles | 32 | Release 1.1 run, bench workload |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record alone in the clean-clone run; SIGNOFF PASS with `--record` on its databases | Release 1.1 run |
 
 ### Revision B
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, slow corner | slack >= 0 | +0.163 ns | Release 1.0 run |
-| hold, every corner | slack >= 0 | +0.023 ns fast | Release 1.0 run |
-| frozen clock tree, macros, pins | unchanged | frozen check passes, 8 new clock sinks allowed | Release 1.0 run |
-| cells added or moved | 400 | 39 added, 0 moved, 96 nets routed again | Release 1.0 run, `eco_cells` |
-| new flops on existing leaves and chains | as required | 8 flops on the window flags' leaves, chains of 831 to 834 | Release 1.0 run, ECO log, `scripts/scan_shift.sh` |
-| equivalence with the revision B RTL | | passes | Release 1.0 run |
-| clock insertion delay | 2.7 ns | 2.468 ns slow | Release 1.0 run, `scripts/clock_insertion.sh` |
-| idle power | 15% of full load | 13.61% (4.22 mW over 31.01 mW) | Release 1.0 run, `scripts/idle_power.sh` |
-| full-load power | | 32.0 mW | Release 1.0 run |
-| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.059% | Release 1.0 run |
-| latency, frame interval | 15, 32 cycles | 13, 32 | Release 1.0 run, bench workload |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | Release 1.0 run |
+| setup, slow corner | slack >= 0 | +0.106 ns | Release 1.1 run |
+| hold, every corner | slack >= 0 | +0.029 ns fast; bank inputs +0.073 ns fast | Release 1.1 run, `make timing-report VARIANT=revb` for the banks |
+| frozen clock tree, macros, pins | unchanged | frozen check passes, 8 new clock sinks allowed | Release 1.1 run |
+| cells added or moved | 400 | 38 added, 0 moved, 78 nets routed again | Release 1.1 run, `eco_cells` |
+| new flops on existing leaves and chains | as required | 8 flops on the window flags' leaves, chains of 831 to 834 | Release 1.1 run, ECO log, `scripts/scan_shift.sh` |
+| equivalence with the revision B RTL | | passes | Release 1.1 run |
+| clock insertion delay | 2.7 ns | 2.462 ns slow | Release 1.1 run, `scripts/clock_insertion.sh` |
+| idle power | 15% of full load | 13.78% (4.43 mW over 32.12 mW), check run again with `9954ba8` on the run's database | Release 1.1 run, `scripts/idle_power.sh` |
+| full-load power | | 33.6 mW | Release 1.1 run |
+| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.047% | Release 1.1 run |
+| latency, frame interval | 15, 32 cycles | 13, 32 | Release 1.1 run, bench workload |
+| sign-off | SIGNOFF PASS | as revision A | Release 1.1 run |
 
 ## Tools
 
