@@ -87,6 +87,14 @@ dict for {clock entries} $sinks {
   line [format "%-6s skew over %d sinks, macros included: %.3f ns (latency %.3f to %.3f ns)" $clock \
     [llength $all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] \
     [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+  # spread between the registers alone, with its 1st and 99th percentiles
+  set registers [lsort -real [lmap entry $entries {
+    expr {[string match "bank *" [lindex $entry 0]] ? [continue] : [lindex $entry 1]}
+  }]]
+  set count [llength $registers]
+  line [format "%-6s spread over %d registers: %.3f ns (latency %.3f to %.3f ns; 1st to 99th percentile %.3f to %.3f ns)" \
+    $clock $count [expr {[lindex $registers end] - [lindex $registers 0]}] [lindex $registers 0] [lindex $registers end] \
+    [lindex $registers [expr {$count / 100}]] [lindex $registers [expr {$count - 1 - $count / 100}]]]
 }
 line [format "groups over the %.1f ns insertion cap: %d" $cap $over]
 close $report

@@ -32,37 +32,53 @@ while {[mean_arrival clk] - [mean_arrival aclk] > $::env(ACLK_DELAY_STEP) / 2} {
 }
 
 # early leaves
-# A leaf whose registers are all clocked well before the mean gets a delay
-# cell ahead of its driver. This keeps the registers at the ports within
-# their skew limit and saves hold buffers.
-set added 0
-foreach clock {clk aclk} {
-  set earliest [expr {[mean_arrival $clock] - $::env(CLOCK_EARLY_LIMIT)}]
-  set leaves {}
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    set driver [[[$iterm getNet] getFirstOutput] getInst]
-    set arrival [get_property $pin arrival_max_rise]
-    if {![dict exists $leaves $driver] || [dict get $leaves $driver] > $arrival} {
-      dict set leaves $driver $arrival
-    }
-  }
-  dict for {driver arrival} $leaves {
-    set chosen ""
-    foreach {cell delay} $::env(CLOCK_DELAY_CELLS) {
-      if {$delay <= $earliest - $arrival + 0.05} {
-        set chosen $cell
+# A leaf whose registers are all clocked before its clock's mean by more
+# than CLOCK_EARLY_LIMIT gets a delay cell ahead of its driver: the longest
+# that overshoots the mean by at most 0.05 ns on its nominal delay. A cell
+# delays less than that where it drives a light leaf driver, so the pass
+# runs CLOCK_EARLY_ROUNDS times on fresh timing, and a leaf that is still
+# early gets a further cell. This narrows the spread between registers, keeps the
+# registers at the ports within their skew limit and saves hold buffers.
+proc delay_early_leaves {round} {
+  set added 0
+  foreach clock {clk aclk} {
+    set earliest [expr {[mean_arrival $clock] - $::env(CLOCK_EARLY_LIMIT)}]
+    set leaves {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      set driver [[[$iterm getNet] getFirstOutput] getInst]
+      set arrival [get_property $pin arrival_max_rise]
+      if {![dict exists $leaves $driver] || [dict get $leaves $driver] > $arrival} {
+        dict set leaves $driver $arrival
       }
     }
-    if {$chosen eq ""} continue
-    set pin_name [expr {[string match sg13g2_slgcp_* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set input [$driver findITerm $pin_name]
-    lassign [$input getAvgXY] found x y
-    insert_buffer -load_pins [get_pins -of_objects [get_cells [$driver getName]] -filter "lib_pin_name == $pin_name"] \
-      -buffer_cell $chosen -buffer_name clock_delay_$added -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    incr added
+    dict for {driver arrival} $leaves {
+      set chosen ""
+      foreach {cell delay} $::env(CLOCK_DELAY_CELLS) {
+        if {$delay <= $earliest - $arrival + 0.05} {
+          set chosen $cell
+        }
+      }
+      if {$chosen eq ""} continue
+      set pin_name [expr {[string match sg13g2_slgcp_* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+      set input [$driver findITerm $pin_name]
+      lassign [$input getAvgXY] found x y
+      insert_buffer -load_pins [get_pins -of_objects [get_cells [$driver getName]] -filter "lib_pin_name == $pin_name"] \
+        -buffer_cell $chosen -buffer_name clock_delay_${round}_$added \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr added
+    }
   }
+  return $added
+}
+
+set added 0
+for {set round 0} {$round < $::env(CLOCK_EARLY_ROUNDS)} {incr round} {
+  set count [delay_early_leaves $round]
+  estimate_parasitics -placement
+  utl::info FLW 962 [format "round %d: %d early leaves delayed, mean arrival clk %.3f ns" $round $count [mean_arrival clk]]
+  incr added $count
 }
 
 detailed_placement
