@@ -94,6 +94,43 @@ detailed_placement
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# rebuffer chains
+# Setup repair that is held up on one endpoint can string single-fanout
+# buffers in series on a side path, which later turns critical. The inner
+# links of each chain are removed, and timing is repaired once more.
+proc rebuffer_chain_links {} {
+  set links {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [llength [$output getBTerms]] == 0 &&
+        [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+      lappend links [$inst getName]
+    }
+  }
+  return $links
+}
+set links [rebuffer_chain_links]
+if {[llength $links] > 0} {
+  # remove_buffers with no instance would strip every buffer, the tree too
+  set found [get_cells $links]
+  if {[llength $found] != [llength $links]} {
+    utl::error FLW 963 "rebuffer chains: [llength $links] links named, [llength $found] found"
+  }
+  remove_buffers {*}$found
+  estimate_parasitics -placement
+  repair_timing_helper
+}
+utl::info FLW 964 [format "rebuffer chains: %d links removed, %d left after the second repair" \
+  [llength $links] [llength [rebuffer_chain_links]]]
+
 detailed_placement
 check_placement -verbose
 global_connect
