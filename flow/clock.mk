@@ -32,19 +32,21 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clusteri
 
 # balance
 # aclk is delayed at its root by steps of one delay cell until its mean
-# arrival is within half a step of clk's. A leaf that is clocked more than
-# CLOCK_EARLY_LIMIT ahead of its clock's mean gets the longest of the delay
-# cells (nominal slow-corner delays in ns) that does not overshoot the mean
-# by more than 0.05 ns, in CLOCK_EARLY_ROUNDS rounds on fresh timing. The
-# late end of the spread is set by the two levels of sg13g2_slgcp_1 (the
-# kit's only size) under the largest regions; more, smaller regions would
-# shorten them, but each region copy is a trunk sink that runs in idle, and
-# the trunk is most of the idle power (runs, Clock spread).
+# arrival is within half a step of clk's. A branch buffer, and then a leaf
+# driver, whose registers are all clocked more than CLOCK_EARLY_LIMIT ahead
+# of their clock's mean gets the longest of the delay cells that overshoots
+# the mean by at most 0.05 ns; the leaves in CLOCK_EARLY_ROUNDS rounds on
+# fresh timing. The delays are those of each cell into a light load at the
+# slow corner (ns). The late end of the spread is set by the two levels of
+# sg13g2_slgcp_1 (the kit's only size) under the largest regions. More,
+# smaller regions would shorten them, but each region copy is a trunk sink
+# that runs in idle, and the trunk is most of the idle power (runs, Clock
+# spread).
 export ACLK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export ACLK_DELAY_STEP = 0.66
-export CLOCK_EARLY_LIMIT = 0.0
-export CLOCK_EARLY_ROUNDS = 3
-export CLOCK_DELAY_CELLS = sg13g2_buf_1 0.15 sg13g2_dlygate4sd1_1 0.3 sg13g2_dlygate4sd3_1 0.66
+export CLOCK_EARLY_LIMIT = 0.05
+export CLOCK_EARLY_ROUNDS = 2
+export CLOCK_DELAY_CELLS = sg13g2_buf_1 0.115 sg13g2_dlygate4sd1_1 0.22 sg13g2_dlygate4sd2_1 0.3 sg13g2_dlygate4sd3_1 0.58
 export CLOCK_LATENCY_CAP = 2.7
 
 # repair after the tree

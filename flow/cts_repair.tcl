@@ -31,29 +31,41 @@ while {[mean_arrival clk] - [mean_arrival aclk] > $::env(ACLK_DELAY_STEP) / 2} {
   incr delays
 }
 
-# early leaves
-# A leaf whose registers are all clocked before its clock's mean by more
-# than CLOCK_EARLY_LIMIT gets a delay cell ahead of its driver: the longest
-# that overshoots the mean by at most 0.05 ns on its nominal delay. A cell
-# delays less than that where it drives a light leaf driver, so the pass
-# runs CLOCK_EARLY_ROUNDS times on fresh timing, and a leaf that is still
-# early gets a further cell. This narrows the spread between registers, keeps the
-# registers at the ports within their skew limit and saves hold buffers.
-proc delay_early_leaves {round} {
+# early branches and leaves
+# A branch buffer, and then a leaf driver, whose registers are all clocked
+# before their clock's mean by more than CLOCK_EARLY_LIMIT gets a delay cell
+# ahead of it: the longest that overshoots the mean by at most 0.05 ns on its
+# nominal delay. The branches go first, so that a light region is delayed by
+# one cell rather than one for each of its leaves, and the leaves follow in
+# CLOCK_EARLY_ROUNDS rounds on fresh timing, in which a leaf that is still
+# early gets a further cell. Every cell sits below the gate copies, so none
+# runs in idle except on the free registers. This narrows the spread between
+# registers, keeps the registers at the ports within their skew limit and
+# saves hold buffers.
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc delay_early {level round} {
   set added 0
   foreach clock {clk aclk} {
     set earliest [expr {[mean_arrival $clock] - $::env(CLOCK_EARLY_LIMIT)}]
-    set leaves {}
+    set drivers {}
     foreach pin [all_registers -clock_pins -clock $clock] {
       set iterm [sta::sta_to_db_pin $pin]
       if {[[[$iterm getInst] getMaster] isBlock]} continue
       set driver [[[$iterm getNet] getFirstOutput] getInst]
+      if {$level eq "branch"} {
+        set driver [[[[clock_input $driver] getNet] getFirstOutput] getInst]
+        if {[[$driver getMaster] getName] ne $::env(CLOCK_BRANCH_BUFFER) ||
+            ![string match clock_* [$driver getName]]} continue
+      }
       set arrival [get_property $pin arrival_max_rise]
-      if {![dict exists $leaves $driver] || [dict get $leaves $driver] > $arrival} {
-        dict set leaves $driver $arrival
+      if {![dict exists $drivers $driver] || [dict get $drivers $driver] > $arrival} {
+        dict set drivers $driver $arrival
       }
     }
-    dict for {driver arrival} $leaves {
+    dict for {driver arrival} $drivers {
       set chosen ""
       foreach {cell delay} $::env(CLOCK_DELAY_CELLS) {
         if {$delay <= $earliest - $arrival + 0.05} {
@@ -61,30 +73,29 @@ proc delay_early_leaves {round} {
         }
       }
       if {$chosen eq ""} continue
-      set pin_name [expr {[string match sg13g2_slgcp_* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-      set input [$driver findITerm $pin_name]
+      set input [clock_input $driver]
       lassign [$input getAvgXY] found x y
-      insert_buffer -load_pins [get_pins -of_objects [get_cells [$driver getName]] -filter "lib_pin_name == $pin_name"] \
-        -buffer_cell $chosen -buffer_name clock_delay_${round}_$added \
+      insert_buffer -load_pins [get_pins -of_objects [get_cells [$driver getName]] \
+        -filter "lib_pin_name == [[$input getMTerm] getName]"] \
+        -buffer_cell $chosen -buffer_name clock_delay_${level}_${round}_$added \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       incr added
     }
   }
+  estimate_parasitics -placement
+  utl::info FLW 962 [format "%s round %d: %d delay cells, mean arrival clk %.3f ns" $level $round $added [mean_arrival clk]]
   return $added
 }
 
-set added 0
+set added [delay_early branch 0]
 for {set round 0} {$round < $::env(CLOCK_EARLY_ROUNDS)} {incr round} {
-  set count [delay_early_leaves $round]
-  estimate_parasitics -placement
-  utl::info FLW 962 [format "round %d: %d early leaves delayed, mean arrival clk %.3f ns" $round $count [mean_arrival clk]]
-  incr added $count
+  incr added [delay_early leaf $round]
 }
 
 detailed_placement
 source $::env(CLF_SDC)
 estimate_parasitics -placement
-utl::info FLW 961 [format "aclk delayed by %d cells, %d early leaves delayed: mean arrival clk %.3f ns, aclk %.3f ns" \
+utl::info FLW 961 [format "aclk delayed by %d cells, %d delay cells at early branches and leaves: mean arrival clk %.3f ns, aclk %.3f ns" \
   $delays $added [mean_arrival clk] [mean_arrival aclk]]
 
 # Gate copies share their enables, and every copy adds a scan enable
