@@ -60,7 +60,7 @@ are named by their plusargs.
      - Each region gate is cloned at the second-to-last buffer level, and
        every clone drives at most about 40 fF. The trunk is budgeted by
        segment.
-     - The insertion-delay script on every layout (2.462 ns at the slow
+     - The insertion-delay script on every layout (2.483 ns at the slow
        corner in the Release 1.1 run)
    * - DR-6
      - Bank 8 read every cycle costs 3.6 mW, most of the idle budget.

@@ -62,9 +62,9 @@ an older copy (revision 0.1.3) with a single capacitance for each pin, and
 delay tables that differ from the kit's by up to 4.2 ps (runs, Standard-cell
 views of the platform and the kit). A chip timed with the platform's copy
 reads the block as a little better. On the same layout and parasitics
-(``make liberty-cross-check``), it gives +0.057 ns of hold at the fast
-corner and +0.236 ns of setup at the slow corner in revision A (+0.057 and
-+0.234 ns in revision B), against sign-off's +0.025 and +0.108 ns with the
+(``make liberty-cross-check``), it gives +0.062 ns of hold at the fast
+corner and +0.301 ns of setup at the slow corner in both revisions, against
+sign-off's +0.026 and +0.173 ns (+0.028 and +0.174 ns in revision B) with the
 kit's files (Release 1.1 run). The kit's figures are the ones that the
 block is signed off with.
 
@@ -184,45 +184,46 @@ run, with the kit's Liberty).
      - bounds
    * - ``clk`` to ``aclk``
      - setup
-     - 2297
-     - 2955
-     - 2297
-     - 2956
+     - 2255
+     - 2931
+     - 2259
+     - 2933
      - how early ``aclk`` may be
    * - ``clk`` to ``aclk``
      - hold
-     - 348
-     - 78
-     - 348
-     - 78
+     - 494
+     - 148
+     - 492
+     - 146
      - how late ``aclk`` may be
    * - ``aclk`` to ``clk``
      - setup
-     - 2674
-     - 5256
-     - 2673
-     - 5256
+     - 2676
+     - 5278
+     - 2657
+     - 5271
      - how late ``aclk`` may be
    * - ``aclk`` to ``clk``
      - hold
-     - 497
-     - 187
-     - 497
-     - 187
+     - 526
+     - 170
+     - 529
+     - 173
      - how early ``aclk`` may be
 
-The ``aclk`` pin's edge may therefore arrive at most 78 ps after and at most
-186 ps before the matching ``clk`` edge, at every corner. Both limits are
+The ``aclk`` pin's edge may therefore arrive at most 146 ps after and at most
+170 ps before the matching ``clk`` edge, at every corner. Both limits are
 set by hold at the fast corner. In ``shift`` mode the hold slacks are the
 same and the setup slacks larger.
 
 Insertion delay from either clock pin to the registers is at most 2.7 ns at
 the slow corner, to match the deserializers' capture flops. The ``aclk`` tree
 is balanced against the ``clk`` tree. In the Release 1.1 run the latest sink
-is at 2.462 ns on ``clk`` and 1.981 ns on ``aclk`` at the slow corner in
-both revisions. The mean arrival at the registers, from which the port
-budgets count, is 1.933 ns on ``clk`` and 1.825 ns on ``aclk`` in both. The
-specification (Clock structure) gives the tree's figures.
+is at 2.483 ns on ``clk`` (2.481 ns in revision B) and 2.011 ns on ``aclk``
+at the slow corner. The mean arrival at the registers, from which the port
+budgets count, is 1.988 ns on ``clk`` (1.985 ns in revision B) and 1.869 ns
+on ``aclk`` in both. The specification (Clock structure) gives the tree's
+figures.
 
 During scan shift both pins must carry the same 25 MHz clock in phase, so
 the divider on the chip must be bypassed in shift.

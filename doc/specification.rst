@@ -770,8 +770,22 @@ The ``aclk`` tree serves the AXI slave (122 sinks) and is balanced
 against ``clk``, so that the handshakes between the two clocks, which are
 timed as synchronous paths, see only the skew between leaves.
 
-The final tree meets the cap. The figures below are from the Release 1.1 run
-(``scripts/clock_insertion.sh``), taken as the late arrival of the rising
+The tree builder balances the trunk to its sinks (the region gate copies,
+the heads of the free registers and the banks), but not the levels below
+them. Those take about 0.5 ns under a small region and up to 1.05 ns under a
+large one, where the clock passes a region copy, a branch buffer and a fine
+gate copy, each loaded near its limit. After the tree, every branch buffer
+whose registers are all more than 0.05 ns ahead of their clock's mean gets a
+delay cell ahead of it, and then every such leaf driver, in two rounds on
+fresh timing (``flow/cts_repair.tcl``). The delay cells sit below the gates,
+so only those on free registers run in idle. The late end of the spread is
+set by the single size of the gate cell under the large regions. Smaller
+regions would shorten it, but each region copy is a trunk sink whose clock
+runs in idle, and with regions within 70 um the idle power would be about
+19% of full load (runs, Clock spread).
+
+The final tree meets the cap. The figures below are from the Release 1.1
+run (``scripts/clock_insertion.sh``), taken as the late arrival of the rising
 edge with the 5% derate and sign-off's extracted parasitics. A sink is a
 register, latch or bank clock pin, and the banks count as one region.
 
@@ -785,30 +799,28 @@ register, latch or bank clock pin, and the banks count as one region.
      - regions over 2.7 ns
    * - ``clk``
      - 6,538
-     - 1.154 to 2.462
-     - 1.308
+     - 1.136 to 2.483
+     - 1.348
      - 0 of 19
    * - ``aclk``
      - 122
-     - 1.577 to 1.981
-     - 0.404
+     - 1.923 to 2.011
+     - 0.088
      - 0 of 2
 
-The banks stay on the root and are clocked first (1.154 to 1.291 ns), so that
+The banks stay on the root and are clocked first (1.136 to 1.319 ns), so that
 the early clock covers most of their input hold (Bank input hold). Without
-them the registers lie between 1.647 and 2.462 ns, and sign-off gives
-0.760 ns of skew between registers, without the derate. The latest sinks are
-in the clustering core. At the fast corner the ``clk`` sinks lie between 0.467
-and 0.959 ns. Part of the spread comes from region gate copies that drive
-more than the planned 40 fF. One copy in the clustering core drives 63 fF and
-takes 0.195 ns at the fast corner, against 0.092 ns for a copy with 16 fF.
+them the registers lie between 1.853 and 2.483 ns, and sign-off gives
+0.590 ns of skew between registers, without the derate (0.760 ns before the
+balance step took its present form). The latest sinks are in the clustering
+core. At the fast corner the ``clk`` sinks lie between 0.466 and 0.972 ns.
 Revision B adds eight ``clk`` sinks (6,546), and its latest sink is at
-2.462 ns at the slow corner.
+2.481 ns at the slow corner.
 
 Sign-off judges clock-pin slew at the typical corner, against 150 ps. The
-worst is 116.6 ps in revision A, on a register of the clustering core's row
-buffer. The same pin sees 186 ps at the slow corner, which the slew check of
-that corner passes.
+worst is 115.7 ps in revision A, on a register of the clustering core's row
+buffer (``cluster.above_energy[248]``). The same pin sees 184 ps at the
+slow corner, which the slew check of that corner passes.
 
 Power grid
 ----------
@@ -952,8 +964,8 @@ register set of the memory engine and after the input stage's crystal index,
 phase and enable registers, ahead of the fan-out to the banks. Hold is
 repaired at both corners. In the final tree the early bank clock (Clock
 structure) covers most of the requirement, and the worst hold slack at the
-bank inputs in the Release 1.1 run is +0.073 ns at the fast corner and
-+0.255 ns at the slow corner. The flow repairs hold once more on the
+bank inputs in the Release 1.1 run is +0.105 ns at the fast corner and
++0.342 ns at the slow corner. The flow repairs hold once more on the
 extracted wires after detailed routing, with a margin of 40 ps.
 
 Long wires

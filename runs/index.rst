@@ -130,6 +130,28 @@ are estimated from placement or global routing, as the column says.
      - 0
      - 0 (DRC deck)
      - 58.1% utilization
+   * - Release 1.1, repeated
+     - ``0df7287``, revision B with ``eco/rtl.patch``
+     - ``6198d93``, clean checkout
+     - GDS and full sign-off of both revisions, SIGNOFF PASS
+     - extracted
+     - +0.108, B +0.106
+     - 0.00
+     - +0.025, B +0.029
+     - 0
+     - 0 (DRC deck)
+     - 58.1% utilization
+   * - Release 1.1, clock balance
+     - ``0df7287``, revision B with ``eco/rtl.patch``
+     - ``fa75840``, clean checkout
+     - GDS and full sign-off of both revisions, record failed and renewed
+     - extracted
+     - +0.173, B +0.174
+     - 0.00
+     - +0.026, B +0.028
+     - 0
+     - 0 (DRC deck)
+     - 58.2% utilization
 
 Records
 -------
@@ -149,3 +171,4 @@ Records
    kit_views
    release_1_0
    release_1_1
+   clock_spread

@@ -72,9 +72,12 @@ and the integration notes tell the chip what to allow for.
 Release 1.1 rebuilt both revisions with the kit's 0.1.4 files in the flow,
 the views and sign-off (runs, Release 1.1). ``make kit-liberty-report`` gave
 way to ``make liberty-cross-check``, which times the final layout with the
-platform's 0.1.3 copy instead. On the Release 1.1 layout, with that run's
-sign-off parasitics, it gives +0.057 ns of hold at the fast corner and
-+0.236 ns of setup at the slow corner in revision A, and +0.057 and
-+0.234 ns in revision B, in both modes, where sign-off reads +0.025 and
-+0.108 ns (+0.029 and +0.106 ns in B) with the kit's files. The older copy
-still reads the block as better by about 30 ps of hold.
+platform's 0.1.3 copy instead. On the layout of the first Release 1.1 run
+(``9b7e32a``), with that run's sign-off parasitics, it gives +0.057 ns of
+hold at the fast corner and +0.236 ns of setup at the slow corner in
+revision A, and +0.057 and +0.234 ns in revision B, in both modes, where
+sign-off reads +0.025 and +0.108 ns (+0.029 and +0.106 ns in B) with the
+kit's files. On the final Release 1.1 layout (clock balance run,
+``fa75840``) it gives +0.062 and +0.301 ns in both revisions, where sign-off
+reads +0.026 and +0.173 ns (+0.028 and +0.174 ns in B). The older copy
+still reads the block as better by about 35 ps of hold.

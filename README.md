@@ -19,35 +19,37 @@ east, and the TopMetal1 supply straps across the die.
 ## Status
 
 Release 1.1: both revisions got SIGNOFF PASS with the kit's standard-cell
-Liberty, on the databases of a clean-clone run, in a sign-off run that
-renewed the record. A clean clone of commit `9b7e32a` ran `make signoff` with 8
+Liberty. A clean clone of commit `fa75840` ran `make signoff` with 8
 threads. It rebuilt revision A (RTL of `0df7287`) and revision B (an ECO of
-38 cells on revision A's routed database) to GDS. Each revision then failed
-only sign-off's record check, because the count of endpoints under the
-timing exceptions moved with the new clock tree. Sign-off run again with
-`--record` on the same databases gave SIGNOFF PASS for both, and
-`runs/signoff.csv` holds those figures (`9441438`). Two own
-steps that stopped in the run were fixed and run again on its databases
-(runs, Release 1.1). The clean-clone run has not been repeated since.
-`signoff/pending` has no open row.
+38 cells on revision A's routed database) to GDS, and every own check of
+both passed. Each revision then failed only sign-off's record check,
+because the count of endpoints under the timing exceptions moved with the
+new clock balance (the exceptions are the same eight). Sign-off run again
+with `--record` on the same databases gave SIGNOFF PASS for both, and
+`runs/signoff.csv` holds those figures (`600518c`). No clean clone of that
+commit has run `make signoff`. The release's earlier form, commit
+`6198d93`, did: a clean clone of it gave SIGNOFF PASS for both revisions
+with every own check passing, which shows the flow repeating exactly at 8
+threads (runs, Release 1.1). `signoff/pending` has no open row.
 
 ## Release 1.1
 
-The figures of this README and of `doc/` come from the Release 1.1 run, a
-clean clone of commit `9b7e32a`, unless a figure names another run. The
+The figures of this README and of `doc/` come from the Release 1.1 run, the
+clean clone of commit `fa75840`, unless a figure names another run. The
 release rebuilds both revisions with the kit's standard-cell Liberty
 (revision 0.1.4) in the flow, the views and sign-off, with the RTL of
 `0df7287` and the same locked limits (runs, Release 1.1).
 
 | figure | Release 1.0, A | Release 1.1, A | Release 1.1, B |
 |---|---|---|---|
-| setup, slow corner | +0.160 ns (+0.051 ns with 0.1.4) | +0.108 ns | +0.106 ns |
-| hold inside the block, fast corner | +0.023 ns (-0.000 ns with 0.1.4) | +0.025 ns | +0.029 ns |
-| hold at the bank inputs, fast corner | +0.037 ns | +0.073 ns | +0.073 ns |
-| clock-pin slew, typical corner | 144.5 ps | 116.6 ps | 116.6 ps |
-| clock insertion, slow corner | 2.470 ns | 2.462 ns | 2.462 ns |
-| idle over full-load cell power | 13.57% | 13.74% | 13.78% |
-| placed standard cells | 52,035 | 52,980 | 53,018 |
+| setup, slow corner | +0.160 ns (+0.051 ns with 0.1.4) | +0.173 ns | +0.174 ns |
+| hold inside the block, fast corner | +0.023 ns (-0.000 ns with 0.1.4) | +0.026 ns | +0.028 ns |
+| hold at the bank inputs, fast corner | +0.037 ns | +0.105 ns | +0.105 ns |
+| clock-pin slew, typical corner | 144.5 ps | 115.7 ps | 115.7 ps |
+| clock insertion, slow corner | 2.470 ns | 2.483 ns | 2.481 ns |
+| spread between registers, slow corner | 0.74 ns | 0.590 ns | 0.588 ns |
+| idle over full-load cell power | 13.57% | 13.63% | 13.66% |
+| placed standard cells | 52,035 | 53,184 | 53,222 |
 | cells added or moved by the ECO | 39 and 0 (B) | | 38 and 0 |
 
 The release closes these items:
@@ -59,25 +61,33 @@ The release closes these items:
   and at the bank inputs;
 - fine gate copies of at most four registers, which bring the clock-pin
   slew under 135 ps;
+- delay cells below the gates at early branch buffers and leaves, which
+  bring the spread between registers from 0.760 to 0.590 ns, and the
+  removal of the buffer chains that setup repair strings, which gives
+  65 ps of setup (runs, Clock spread);
 - a check of every bank enable against the specification's rule
   (`make check-banks`), which catches the power-only mutant survivors, and
   bench tests for three survivors of seed 5;
 - revision B's mask logic drawn at seeds 2 to 8, with every mask mutant
   caught or proved equivalent;
 - the integration notes' alignment window for the two clock pins measured
-  again with the kit's files (`aclk` at most 78 ps late and 186 ps early,
+  again with the kit's files (`aclk` at most 146 ps late and 170 ps early,
   where Release 1.0 gave 74 and 164 ps).
 
 These stay open or weak:
 
-- The clean-clone run of `make signoff` gave SIGNOFF FAIL on the record
-  check alone, and the run was not repeated after the record was renewed.
-- Hold is +0.025 ns inside the block at the fast corner, 5 ps above the
-  release's target, and sign-off reads 12 ps less than the flow's own
-  routed repair does.
-- The spread between registers is 0.76 ns at the slow corner. Region gate
-  copies that drive more than their planned 40 fF are one cause, and it was
-  not brought down.
+- No clean clone of `600518c`, which holds the renewed record, has run
+  `make signoff`; the clean-clone run of `fa75840` failed on the record
+  alone.
+- Hold is +0.026 ns inside the block at the fast corner, 6 ps above the
+  release's target. It is set by the routed repair's 40 ps margin, of which
+  sign-off reads 13 ps less than the flow; the narrower spread did not
+  raise it.
+- The spread between registers is 0.590 ns at the slow corner. Its late
+  end is under the large regions, where the clock passes the kit's only
+  gate cell twice; smaller regions would cost more idle power than the
+  specification allows. The balance runs on placement parasitics, and
+  routing spreads the tree stage's 0.380 ns out again.
 - The technology LEF, cell LEF and cell GDS stay the platform's. The block's
   DEF names the platform's via rule and can be read only with the platform's
   technology LEF (runs, Standard-cell views of the platform and the kit).
@@ -128,19 +138,19 @@ uncertainty.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup, slow corner | 7.142 ns, slack >= 0 | +0.108 ns | Release 1.1 run |
-| hold, every corner | slack >= 0 | +0.025 ns fast, +0.128 ns slow; bank inputs +0.073 ns fast, +0.255 ns slow | Release 1.1 run, `make timing-report` for the banks |
+| core clock, setup, slow corner | 7.142 ns, slack >= 0 | +0.173 ns | Release 1.1 run |
+| hold, every corner | slack >= 0 | +0.026 ns fast, +0.120 ns slow; bank inputs +0.105 ns fast, +0.342 ns slow | Release 1.1 run, `make timing-report` for the banks |
 | AXI clock | 14.284 ns, synchronous with `clk` | met in every mode and corner | Release 1.1 run |
-| uncertainty, port budgets, derates, modes | as locked | sdc, constrained, exceptions and clocks pass in `func` and `shift`; port skew 0.357 ns | Release 1.1 run |
+| uncertainty, port budgets, derates, modes | as locked | sdc, constrained, exceptions and clocks pass in `func` and `shift`; port skew 0.239 ns | Release 1.1 run |
 | full scan, 8 chains | 8 chains | 8 chains of 831 or 832 flops, one lockup latch; shift simulation passes | Release 1.1 run, `scripts/scan_shift.sh` |
 | clock gating throughout | region and register gates | 26 region gates in RTL and 80 fine gates from synthesis, both cloned in the tree | Release 1.1 run |
-| outline | about 1.5:1, 50% | 1.52, 49.7% at the floorplan, 53.8% placed, 58.1% routed | Release 1.1 run |
+| outline | about 1.5:1, 50% | 1.52, 49.7% at the floorplan, 53.8% placed, 58.2% routed | Release 1.1 run |
 | pins by side, layers, macro orientation | as required | passes | `make check-floorplan` |
-| static IR drop | 3% per rail, block share 1.5% | 0.047% (0.57 mV) with feeds at the chip's strap crossings | Release 1.1 run |
+| static IR drop | 3% per rail, block share 1.5% | 0.049% (0.58 mV) with feeds at the chip's strap crossings | Release 1.1 run |
 | DRC, LVS | clean | clean (SRAMs as the kit's black boxes) | Release 1.1 run |
-| clock insertion delay | 2.7 ns | 2.462 ns slow; clock-pin slew 116.6 ps against 150 ps at the typical corner | Release 1.1 run, `scripts/clock_insertion.sh` |
-| idle power | 15% of full load | 13.74% (4.43 mW over 32.21 mW) | Release 1.1 run, `scripts/idle_power.sh` |
-| full-load power | | 33.7 mW over the workload stream | Release 1.1 run |
+| clock insertion delay | 2.7 ns | 2.483 ns slow; clock-pin slew 115.7 ps against 150 ps at the typical corner; 0.590 ns between registers | Release 1.1 run, `scripts/clock_insertion.sh` |
+| idle power | 15% of full load | 13.63% (4.46 mW over 32.70 mW) | Release 1.1 run, `scripts/idle_power.sh` |
+| full-load power | | 34.2 mW over the workload stream | Release 1.1 run |
 | latency | 15 cycles | 13 | Release 1.1 run, bench workload |
 | frame interval | 32 cycles | 32 | Release 1.1 run, bench workload |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record alone in the clean-clone run; SIGNOFF PASS with `--record` on its databases | Release 1.1 run |
@@ -149,16 +159,16 @@ uncertainty.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, slow corner | slack >= 0 | +0.106 ns | Release 1.1 run |
-| hold, every corner | slack >= 0 | +0.029 ns fast; bank inputs +0.073 ns fast | Release 1.1 run, `make timing-report VARIANT=revb` for the banks |
+| setup, slow corner | slack >= 0 | +0.174 ns | Release 1.1 run |
+| hold, every corner | slack >= 0 | +0.028 ns fast; bank inputs +0.105 ns fast | Release 1.1 run, `make timing-report VARIANT=revb` for the banks |
 | frozen clock tree, macros, pins | unchanged | frozen check passes, 8 new clock sinks allowed | Release 1.1 run |
 | cells added or moved | 400 | 38 added, 0 moved, 78 nets routed again | Release 1.1 run, `eco_cells` |
 | new flops on existing leaves and chains | as required | 8 flops on the window flags' leaves, chains of 831 to 834 | Release 1.1 run, ECO log, `scripts/scan_shift.sh` |
 | equivalence with the revision B RTL | | passes | Release 1.1 run |
-| clock insertion delay | 2.7 ns | 2.462 ns slow | Release 1.1 run, `scripts/clock_insertion.sh` |
-| idle power | 15% of full load | 13.78% (4.43 mW over 32.12 mW), check run again with `9954ba8` on the run's database | Release 1.1 run, `scripts/idle_power.sh` |
-| full-load power | | 33.6 mW | Release 1.1 run |
-| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.047% | Release 1.1 run |
+| clock insertion delay | 2.7 ns | 2.481 ns slow | Release 1.1 run, `scripts/clock_insertion.sh` |
+| idle power | 15% of full load | 13.66% (4.46 mW over 32.61 mW) | Release 1.1 run, `scripts/idle_power.sh` |
+| full-load power | | 34.1 mW | Release 1.1 run |
+| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.049% | Release 1.1 run |
 | latency, frame interval | 15, 32 cycles | 13, 32 | Release 1.1 run, bench workload |
 | sign-off | SIGNOFF PASS | as revision A | Release 1.1 run |
 
