@@ -152,6 +152,17 @@ are estimated from placement or global routing, as the column says.
      - 0
      - 0 (DRC deck)
      - 58.2% utilization
+   * - Release 1.1, final
+     - ``0df7287``, revision B with ``eco/rtl.patch``
+     - ``df55a21``, clean checkout
+     - GDS and full sign-off of both revisions, SIGNOFF PASS
+     - extracted
+     - +0.173, B +0.174
+     - 0.00
+     - +0.026, B +0.028
+     - 0
+     - 0 (DRC deck)
+     - 58.2% utilization
 
 Records
 -------

@@ -103,10 +103,19 @@ from its own checkout of ``fa75840``, gave::
     SIGNOFF PASS clf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS clf_revb: 30 passed; not applicable: rebuilt, levels, faults, record
 
-and ``runs/signoff.csv`` holds those figures (``600518c``). That commit
-changes only the record against ``fa75840``. A clean clone of it has not been
-run: the repeat above shows the flow repeating at 8 threads, so it is
-expected to rebuild the same databases and pass, but that was not shown.
+and ``runs/signoff.csv`` holds those figures (``600518c``).
+
+A clean clone of ``df55a21``, which holds that record and changes only the
+record and documents against ``fa75840``, then ran ``make signoff
+NUM_CORES=8`` from 22:05 UTC with an empty build folder, and passed (exit
+status 0)::
+
+    SIGNOFF PASS clf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS clf_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check of both revisions passed, with the same figures as the
+clock balance run (idle 13.63% and 13.66%), and the views of both were
+written. This is the Release 1.1 sign-off.
 
 Figures
 -------
@@ -313,5 +322,3 @@ Not done
   differences do not change this block, but the DEF can be read only with
   the platform's technology LEF (runs, Standard-cell views of the platform
   and the kit).
-- No clean clone of ``600518c``, the commit that holds the renewed record,
-  has run ``make signoff``.

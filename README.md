@@ -19,23 +19,22 @@ east, and the TopMetal1 supply straps across the die.
 ## Status
 
 Release 1.1: both revisions got SIGNOFF PASS with the kit's standard-cell
-Liberty. A clean clone of commit `fa75840` ran `make signoff` with 8
-threads. It rebuilt revision A (RTL of `0df7287`) and revision B (an ECO of
-38 cells on revision A's routed database) to GDS, and every own check of
-both passed. Each revision then failed only sign-off's record check,
+Liberty. A clean clone of commit `df55a21` ran `make signoff` with 8
+threads and an empty build folder, and passed with exit status 0. It rebuilt
+revision A (RTL of `0df7287`) and revision B (an ECO of 38 cells on revision
+A's routed database) to GDS, and every own check of both passed. Its flow is
+that of `fa75840`, whose own clean-clone run failed only the record check,
 because the count of endpoints under the timing exceptions moved with the
-new clock balance (the exceptions are the same eight). Sign-off run again
-with `--record` on the same databases gave SIGNOFF PASS for both, and
-`runs/signoff.csv` holds those figures (`600518c`). No clean clone of that
-commit has run `make signoff`. The release's earlier form, commit
-`6198d93`, did: a clean clone of it gave SIGNOFF PASS for both revisions
-with every own check passing, which shows the flow repeating exactly at 8
-threads (runs, Release 1.1). `signoff/pending` has no open row.
+new clock balance (the exceptions are the same eight); the record was
+renewed from that run's databases (`600518c`). The release's earlier form,
+commit `6198d93`, also passed from a clean clone (runs, Release 1.1).
+`signoff/pending` has no open row.
 
 ## Release 1.1
 
 The figures of this README and of `doc/` come from the Release 1.1 run, the
-clean clone of commit `fa75840`, unless a figure names another run. The
+clean clone of commit `fa75840` (repeated with the same figures from a clean
+clone of `df55a21`), unless a figure names another run. The
 release rebuilds both revisions with the kit's standard-cell Liberty
 (revision 0.1.4) in the flow, the views and sign-off, with the RTL of
 `0df7287` and the same locked limits (runs, Release 1.1).
@@ -76,9 +75,6 @@ The release closes these items:
 
 These stay open or weak:
 
-- No clean clone of `600518c`, which holds the renewed record, has run
-  `make signoff`; the clean-clone run of `fa75840` failed on the record
-  alone.
 - Hold is +0.026 ns inside the block at the fast corner, 6 ps above the
   release's target. It is set by the routed repair's 40 ps margin, of which
   sign-off reads 13 ps less than the flow; the narrower spread did not
@@ -153,7 +149,7 @@ uncertainty.
 | full-load power | | 34.2 mW over the workload stream | Release 1.1 run |
 | latency | 15 cycles | 13 | Release 1.1 run, bench workload |
 | frame interval | 32 cycles | 32 | Release 1.1 run, bench workload |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record alone in the clean-clone run; SIGNOFF PASS with `--record` on its databases | Release 1.1 run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS from a clean clone of `df55a21`, with the record renewed from the Release 1.1 run | Release 1.1 run and its repeat |
 
 ### Revision B
 
