@@ -4,9 +4,32 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 WORK ?= build/flow
 VARIANT ?= base
-RESULTS = $(WORK)/results/ihp-sg13g2/clf/$(VARIANT)
-REPORTS = $(WORK)/reports/ihp-sg13g2/clf/$(VARIANT)
-LOGS = $(WORK)/logs/ihp-sg13g2/clf/$(VARIANT)
+
+# speed grades
+# GRADE picks the level pair: clf and clf_revb at 140 MHz, clf150 and
+# clf150_revb at 150 MHz. A grade differs in its period file, read by the
+# constraints through CLF_GRADE_SDC, and in its flow settings (flow/NAME.mk).
+GRADE ?= 140
+ifeq ($(GRADE),140)
+LEVEL = clf
+BASE_FOLDER = base
+REVB_FOLDER = revb
+VIEW_ROOT = build/views
+GRADE_INPUTS =
+else ifeq ($(GRADE),150)
+LEVEL = clf150
+BASE_FOLDER = clf150
+REVB_FOLDER = clf150_revb
+VIEW_ROOT = build/views_clf150
+export CLF_GRADE_SDC = constraints/clf150.sdc
+GRADE_INPUTS = $(CLF_GRADE_SDC) flow/clf150.mk
+else
+$(error GRADE is 140 or 150)
+endif
+FOLDER = $(if $(filter base,$(VARIANT)),$(BASE_FOLDER),$(if $(filter revb,$(VARIANT)),$(REVB_FOLDER),$(VARIANT)))
+RESULTS = $(WORK)/results/ihp-sg13g2/clf/$(FOLDER)
+REPORTS = $(WORK)/reports/ihp-sg13g2/clf/$(FOLDER)
+LOGS = $(WORK)/logs/ihp-sg13g2/clf/$(FOLDER)
 
 RTL ?= $(shell python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("design.json"))["files"] for f in glob.glob(p))))')
 
@@ -16,8 +39,8 @@ TOP_PARAMS = VERILOG_TOP_PARAMS="N_CLASSIFIERS $(N_CLASSIFIERS)"
 endif
 
 ORFS_FOR = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-  WORK_HOME=$(WORK) FLOW_VARIANT=$(1) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(2)"
-ORFS = $(call ORFS_FOR,$(VARIANT),$(RTL)) $(TOP_PARAMS)
+  WORK_HOME=$(WORK) FLOW_VARIANT=$(1) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(2)" GRADE=$(GRADE)
+ORFS = $(call ORFS_FOR,$(FOLDER),$(RTL)) $(TOP_PARAMS)
 PYTHON_EXE ?= python3
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -27,7 +50,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 digest = $(shell cat /dev/null $(1) | sha256sum | cut -c1-16)
 chain = $(shell (echo $(1); cat /dev/null $(2)) | sha256sum | cut -c1-16)
 SDC = constraints/clf_flow.sdc constraints/clf_func.sdc constraints/clf_electrical.sdc
-SYNTH_INPUTS = $(RTL) $(SDC) flow/config.mk flow/synth.tcl
+SYNTH_INPUTS = $(RTL) $(SDC) $(GRADE_INPUTS) flow/config.mk flow/synth.tcl
 FLOORPLAN_INPUTS = flow/layout.mk flow/tracks.tcl flow/routing_layers.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 GPL_INPUTS = flow/global_place_hook.tcl flow/read_registers.tcl flow/scan_stitch.tcl
@@ -50,12 +73,12 @@ FINAL_KEY := $(call chain,$(ROUTE_KEY),$(FINAL_INPUTS))
 # revision B
 # Its synthesis key follows revision A's and the RTL part of the patches in
 # eco/, so that a change of the bench patch alone leaves the ECO standing.
-REVB_SRC = build/revb/src
+REVB_SRC = build/$(REVB_FOLDER)/src
 REVB_RTL = $(patsubst rtl/%,$(REVB_SRC)/rtl/%,$(RTL))
-REVB_RESULTS = $(WORK)/results/ihp-sg13g2/clf/revb
-REVB_REPORTS = $(WORK)/reports/ihp-sg13g2/clf/revb
-REVB_LOGS = $(WORK)/logs/ihp-sg13g2/clf/revb
-BASE_RESULTS = $(WORK)/results/ihp-sg13g2/clf/base
+REVB_RESULTS = $(WORK)/results/ihp-sg13g2/clf/$(REVB_FOLDER)
+REVB_REPORTS = $(WORK)/reports/ihp-sg13g2/clf/$(REVB_FOLDER)
+REVB_LOGS = $(WORK)/logs/ihp-sg13g2/clf/$(REVB_FOLDER)
+BASE_RESULTS = $(WORK)/results/ihp-sg13g2/clf/$(BASE_FOLDER)
 ECO_INPUTS = flow/eco_revb.tcl
 REVB_SYNTH_KEY := $(shell (echo $(SYNTH_KEY); awk '/^--- /{keep = 0} /^\+\+\+ b\/rtl\//{keep = 1} keep' /dev/null eco/*.patch) | \
   sha256sum | cut -c1-16)
@@ -65,7 +88,7 @@ REVB_FINAL_KEY := $(ECO_KEY)
 .PHONY: all synth floorplan gpl place cts grt route final views signoff ci ci-flow placed-odb \
   check-floorplan timing-report clock-report liberty-cross-check picture cell-counts clean-flow \
   checks check-xcheck check-scan check-utilization check-clock check-power check-tm2 check-banks check-cases \
-  revb-sources eco revb revb-views
+  revb-sources eco revb revb-views signoff-grade endpoint-classes check-dropin
 
 all: final views revb revb-views check-floorplan timing-report clock-report picture
 
@@ -141,7 +164,7 @@ $(RESULTS)/.final-$(FINAL_KEY): | $(RESULTS)/.route-$(ROUTE_KEY)
 # instance are handed off beside them, with the idle and full-load power
 # reports of the own power check. Without it the views are extracted here,
 # for a look before sign-off.
-VIEWS ?= build/views$(if $(filter revb,$(VARIANT)),/revb)
+VIEWS ?= $(VIEW_ROOT)$(if $(filter revb,$(VARIANT)),/revb)
 SIGNOFF_DIR ?=
 views: final
 	rm -rf $(VIEWS)
@@ -185,22 +208,45 @@ views: final
 # both revisions, and the target fails if any fails. The checks are called
 # through SUBMAKE rather than $(MAKE), so that make -n only prints these
 # lines.
-SIGNOFF_OUT ?= build/signoff/clf
-SIGNOFF_OUT_REVB ?= build/signoff/clf_revb
-SUBMAKE = make --no-print-directory NUM_CORES=$(NUM_CORES) SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_OUT_REVB=$(SIGNOFF_OUT_REVB)
-signoff: final revb
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
+SIGNOFF_OUT_REVB ?= build/signoff/$(LEVEL)_revb
+SUBMAKE = make --no-print-directory NUM_CORES=$(NUM_CORES) GRADE=$(GRADE) SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_OUT_REVB=$(SIGNOFF_OUT_REVB)
+
+# Both grades are built side by side, each at its own fixed thread count,
+# so that each repeats its results exactly. Each grade's log is kept.
+CORES_140 ?= 8
+CORES_150 ?= 7
+signoff:
+	mkdir -p build
 	status=0; \
-	signoff run signoff/clf.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	make --no-print-directory signoff-grade GRADE=140 NUM_CORES=$(CORES_140) >build/signoff_140.log 2>&1 & grade140=$$!; \
+	make --no-print-directory signoff-grade GRADE=150 NUM_CORES=$(CORES_150) >build/signoff_150.log 2>&1 & grade150=$$!; \
+	wait $$grade140 || status=1; \
+	wait $$grade150 || status=1; \
+	make --no-print-directory check-dropin || status=1; \
+	grep -h -E '^SIGNOFF|FAILED|^make.*Error' build/signoff_140.log build/signoff_150.log; \
+	exit $$status
+
+# drop-in
+# Each revision of the 150 MHz grade must fit the place of the 140 MHz one
+# on the chip top: size, pins, layers and shapes of its abstract.
+check-dropin:
+	$(PYTHON_EXE) scripts/abstract_compare.py build/views/clf.lef build/views_clf150/clf.lef
+	$(PYTHON_EXE) scripts/abstract_compare.py build/views/revb/clf.lef build/views_clf150/revb/clf.lef
+
+signoff-grade: final revb
+	status=0; \
+	signoff run signoff/$(LEVEL).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(SUBMAKE) checks VARIANT=$(VARIANT) || status=1; \
 	$(SUBMAKE) views VARIANT=$(VARIANT) SIGNOFF_DIR=$(SIGNOFF_OUT) || status=1; \
 	$(SUBMAKE) revb-sources || status=1; \
-	signoff run signoff/clf_revb.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT_REVB) || status=1; \
+	signoff run signoff/$(LEVEL)_revb.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT_REVB) || status=1; \
 	$(SUBMAKE) checks VARIANT=revb || status=1; \
 	$(SUBMAKE) views VARIANT=revb SIGNOFF_DIR=$(SIGNOFF_OUT_REVB) || status=1; \
 	exit $$status
 
 revb:
-	$(MAKE) --no-print-directory final VARIANT=revb
+	$(MAKE) --no-print-directory final VARIANT=revb GRADE=$(GRADE)
 
 revb-views: revb
 	$(SUBMAKE) views VARIANT=revb
@@ -211,16 +257,16 @@ revb-views: revb
 # revision A's, because the ECO keeps revision A's floorplan and placement
 # and adds its cells only after routing.
 ifeq ($(VARIANT),revb)
-DESIGN = designs/clf_revb.json
+DESIGN = designs/$(LEVEL)_revb.json
 CHECK_SOURCES = revb-sources
 CHECK_SIGNOFF_OUT = $(SIGNOFF_OUT_REVB)
-CHECKS_DIR = build/checks/clf_revb
+CHECKS_DIR = build/checks/$(LEVEL)_revb
 UTILIZATION_STAGE = final
 UTILIZATION_ODB = $(BASE_RESULTS)/3_place.odb
 else
-DESIGN = design.json
+DESIGN = $(if $(filter 140,$(GRADE)),design.json,designs/$(LEVEL).json)
 CHECK_SIGNOFF_OUT = $(SIGNOFF_OUT)
-CHECKS_DIR = build/checks/clf
+CHECKS_DIR = build/checks/$(LEVEL)
 UTILIZATION_STAGE = place
 UTILIZATION_ODB = $(RESULTS)/3_place.odb
 endif
@@ -270,6 +316,7 @@ check-cases:
 	$(PYTHON_EXE) $(CASES)/clock_insertion/make_def.py
 	$(PYTHON_EXE) $(CASES)/scan_shift/make_netlist.py
 	$(PYTHON_EXE) $(CASES)/tm2_spacing/make_gds.py
+	$(PYTHON_EXE) $(CASES)/abstract_compare/make_lef.py
 	$(PYTHON_EXE) $(CASES)/utilization/make_def.py
 	for case in clock_insertion/late_clock utilization/dense; do \
 	  DEF=$(CASES)/$$case.def ODB=build/checks/cases/$$(basename $$case).odb \
@@ -283,6 +330,8 @@ check-cases:
 	  scripts/scan_shift.sh $(CASES)/scan_shift/skipped_flop.v $(CASES)/scan_shift/skipped_flop.rpt
 	$(CASES)/expect_fail.sh 'TM2.bR violations [1-9]' \
 	  $(PYTHON_EXE) scripts/tm2_spacing.py $(CASES)/tm2_spacing/tm2_close.gds
+	$(CASES)/expect_fail.sh 'pin s_axi_awvalid lacks Metal2' \
+	  $(PYTHON_EXE) scripts/abstract_compare.py $(CASES)/abstract_compare/reference.lef $(CASES)/abstract_compare/moved_pin.lef
 	$(CASES)/expect_fail.sh 'limits 45 to 55 %' \
 	  env ODB=build/checks/cases/dense.odb openroad -no_init -no_splash -exit scripts/utilization.tcl
 	$(CASES)/expect_fail.sh 'unknown control output samples [1-9]' \
@@ -310,26 +359,26 @@ revb-sources:
 $(REVB_RESULTS)/.synth-$(REVB_SYNTH_KEY):
 	rm -f $(REVB_RESULTS)/.synth-*
 	$(MAKE) --no-print-directory revb-sources
-	$(call ORFS_FOR,revb,$(REVB_RTL)) do-yosys-canonicalize do-yosys do-1_synth
+	$(call ORFS_FOR,$(REVB_FOLDER),$(REVB_RTL)) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
 ifneq ($(VARIANT),base)
 $(BASE_RESULTS)/.final-$(FINAL_KEY):
-	$(MAKE) --no-print-directory final VARIANT=base NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory final VARIANT=base NUM_CORES=$(NUM_CORES) GRADE=$(GRADE)
 endif
 
 $(REVB_RESULTS)/.eco-$(ECO_KEY): | $(BASE_RESULTS)/.final-$(FINAL_KEY) $(REVB_RESULTS)/.synth-$(REVB_SYNTH_KEY)
 	rm -f $(REVB_RESULTS)/.eco-* $(REVB_RESULTS)/.final-*
 	ECO_START=$(BASE_RESULTS)/6_final.odb ECO_START_SDC=$(BASE_RESULTS)/6_final.sdc \
 	ECO_START_CHAINS=$(BASE_RESULTS)/scan_chains.txt \
-	  $(call ORFS_FOR,revb,$(REVB_RTL)) run RUN_SCRIPT=flow/eco_revb.tcl RUN_LOG_NAME_STEM=6_0_eco
+	  $(call ORFS_FOR,$(REVB_FOLDER),$(REVB_RTL)) run RUN_SCRIPT=flow/eco_revb.tcl RUN_LOG_NAME_STEM=6_0_eco
 	touch $@
 
 # The ECO leaves 6_1_fill.odb, so only the flow's report and GDS steps
 # remain. do-finish would rebuild the variant from the start.
 $(REVB_RESULTS)/.final-$(REVB_FINAL_KEY): | $(REVB_RESULTS)/.eco-$(ECO_KEY)
 	rm -f $(REVB_RESULTS)/.final-*
-	$(call ORFS_FOR,revb,$(REVB_RTL)) do-6_report do-gds
+	$(call ORFS_FOR,$(REVB_FOLDER),$(REVB_RTL)) do-6_report do-gds
 	touch $@
 
 # landing checks
@@ -365,6 +414,17 @@ timing-report: final
 	done
 	$(ORFS) run RUN_SCRIPT=flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_6_final_shift \
 	  REPORT_STAGE=6_final REPORT_SDC=constraints/clf_shift.sdc SIGNOFF_DIR=$(CHECK_SIGNOFF_OUT)
+
+# failing functional endpoints by class at the slow corner, on a stage's
+# database with sign-off's constraints: ENDPOINT_STAGE (default 6_final)
+# and ENDPOINT_SPEF, by default the level's sign-off parasitics and else
+# the placement estimate
+ENDPOINT_STAGE ?= 6_final
+ENDPOINT_SPEF ?= $(if $(filter 6_%,$(ENDPOINT_STAGE)),$(wildcard $(CHECK_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef))
+endpoint-classes:
+	ODB=$(RESULTS)/$(ENDPOINT_STAGE).odb SPEF=$(ENDPOINT_SPEF) OUT=$(REPORTS)/endpoint_classes_$(ENDPOINT_STAGE) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $(OPENROAD) -log $(LOGS)/endpoint_classes_$(ENDPOINT_STAGE).log flow/endpoint_classes.tcl
 
 # the final layout timed with the platform's older Liberty, after a
 # sign-off run

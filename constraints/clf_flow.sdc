@@ -7,3 +7,11 @@ source constraints/clf_func.sdc
 # input tables end at 0.6 ns, so the flow repairs to a tighter slew than
 # Liberty's. At 0.5 ns some bank inputs still routed to 0.64 ns.
 set_max_transition 0.4 [current_design]
+
+# test pins
+# scan_en is held low in functional operation and changes only in shift,
+# where sign-off times it at the 40 ns shift period. test_mode is held in
+# both modes. Their setup is bounded by the shift period here, so that
+# repair does not chase them within a functional period; their hold is
+# still timed and repaired.
+set_max_delay 40.0 -from [get_ports {scan_en test_mode}]

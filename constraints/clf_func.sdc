@@ -1,9 +1,19 @@
+# core period
+# A speed grade names its period in a file of its own, read ahead of this
+# one (by sign-off) or through CLF_GRADE_SDC (by the flow and the scripts).
+if {![info exists ::clf_period] && [info exists ::env(CLF_GRADE_SDC)]} {
+  source $::env(CLF_GRADE_SDC)
+}
+if {![info exists ::clf_period]} {
+  set ::clf_period 7.142
+}
+
 # clocks
 # aclk is divided from clk at the chip top and keeps its phase, so the two
 # clocks are timed together and the handshakes between them are ordinary
 # synchronous paths.
-create_clock -name clk -period 7.142 [get_ports clk]
-create_clock -name aclk -period 14.284 -waveform {0 7.142} [get_ports aclk]
+create_clock -name clk -period $::clf_period [get_ports clk]
+create_clock -name aclk -period [expr {2 * $::clf_period}] -waveform [list 0 $::clf_period] [get_ports aclk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -53,5 +63,5 @@ set_output_delay {*}$axi -min 0.0 [get_ports {s_axi_awready s_axi_wready s_axi_b
 # synchronizers, whose first stage may go metastable by design. The wire to
 # them is bounded to one core period, and hold is not checked because the
 # second stage resolves a capture in either cycle.
-set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
+set_max_delay $::clf_period -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]

@@ -1,3 +1,11 @@
+# core period of the grade, for the reset bound
+if {![info exists ::clf_period] && [info exists ::env(CLF_GRADE_SDC)]} {
+  source $::env(CLF_GRADE_SDC)
+}
+if {![info exists ::clf_period]} {
+  set ::clf_period 7.142
+}
+
 # clocks
 # Shift runs both trees at 25 MHz in phase.
 create_clock -name clk -period 40.0 [get_ports clk]
@@ -38,5 +46,5 @@ set_output_delay {*}$axi -min 0.0 [get_ports {s_axi_awready s_axi_wready s_axi_b
 # test_mode routes rst_n and aresetn around their synchronizers. The tester
 # changes them only while the clocks are stopped, so they keep the
 # functional bound and no hold check.
-set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
+set_max_delay $::clf_period -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]

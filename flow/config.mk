@@ -43,3 +43,9 @@ export SCAN_ENABLE_PORT = scan_en
 include flow/layout.mk
 include flow/clock.mk
 include flow/route.mk
+
+# speed grade
+# The 150 MHz grade keeps every setting above but those in its own file.
+ifeq ($(GRADE),150)
+include flow/clf150.mk
+endif

@@ -26,7 +26,7 @@ step() {
   fi
 }
 
-# three groups in parallel, about 15 threads together
+# four groups in parallel, about 15 threads together
 # Only the third group writes or reads revision B's sources.
 (
   step function signoff run signoff/clf.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 6
@@ -47,11 +47,24 @@ step() {
   step revb_function signoff run signoff/clf_revb.toml --only lock,design,bench,coverage,mutants --out build/ci/revb_function -j 6
 ) &
 
+# The 150 MHz grade has clf's RTL and bench, so its function checks are not
+# repeated here. Its levels get the lock check and the early check on their
+# synthesized netlists, since placing them would take CI past its time.
+(
+  step grade_lock signoff run signoff/clf150.toml --only lock --out build/ci/grade_lock -j 1
+  step grade_synth make synth GRADE=150 NUM_CORES=1
+  step grade_early signoff run signoff/clf150.toml --early build/flow/results/ihp-sg13g2/clf/clf150/1_2_yosys.v --out build/ci/grade_early -j 2
+  step grade_revb_synth make synth VARIANT=revb GRADE=150 NUM_CORES=1
+  step grade_revb_lock signoff run signoff/clf150_revb.toml --only lock --out build/ci/grade_revb_lock -j 1
+  step grade_revb_early signoff run signoff/clf150_revb.toml --early build/flow/results/ihp-sg13g2/clf/clf150_revb/1_2_yosys.v --out build/ci/grade_revb_early -j 2
+) &
+
 wait
 
 passed=0
 failed=0
-for name in function banks flow early floorplan cases revb_synth revb_sources revb_early revb_function; do
+for name in function banks flow early floorplan cases revb_synth revb_sources revb_early revb_function \
+  grade_lock grade_synth grade_early grade_revb_synth grade_revb_lock grade_revb_early; do
   status=$(cat "build/ci/$name.status" 2>/dev/null || echo "FAILED: no status, the step did not end")
   echo "=== $name: $(cat "build/ci/$name.command" 2>/dev/null)"
   tail -n 30 "build/ci/$name.log" 2>/dev/null

@@ -90,6 +90,8 @@ mapfile -t bench < <(python3 -c 'import glob, json, sys
 for pattern in json.load(open(sys.argv[1]))["bench"]["files"]:
     print("\n".join(sorted(glob.glob(pattern))))' "$description") || fail "cannot read the bench files from $description"
 [ ${#bench[@]} -gt 0 ] || fail "no bench files in $description"
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$description") ||
+  fail "cannot read the clk period from $description"
 verilator --binary --timing --trace --trace-underscore -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL \
   --top-module power_dump -Mdir $out/obj -o power_dump \
   scripts/power_dump.sv "${bench[@]}" scripts/cells/*.v $out/cells.v \
@@ -99,12 +101,12 @@ verilator --binary --timing --trace --trace-underscore -j 3 -Wno-fatal -Wno-lint
 # Each test runs once to its verdict and stream figures, then again with
 # the activity dumped over the stream alone.
 for test in idle workload; do
-  timeout 3600 $out/obj/power_dump +test=$test >$out/$test.log 2>&1 || fail "+test=$test ended badly, see $out/$test.log"
+  timeout 3600 $out/obj/power_dump +test=$test +period_ns=$period >$out/$test.log 2>&1 || fail "+test=$test ended badly, see $out/$test.log"
   grep -q '^BENCH PASS$' $out/$test.log || fail "+test=$test does not pass on the netlist, see $out/$test.log"
   from=$(sed -n 's/^FIGURE stream_start_ns \([0-9]*\)$/\1/p' $out/$test.log)
   to=$(sed -n 's/^FIGURE stream_end_ns \([0-9]*\)$/\1/p' $out/$test.log)
   [ -n "$from" ] && [ -n "$to" ] || fail "+test=$test prints no stream window"
-  timeout 3600 $out/obj/power_dump +test=$test +vcd=$out/$test.vcd +from_ns=$from +to_ns=$to >$out/$test.dump.log 2>&1 ||
+  timeout 3600 $out/obj/power_dump +test=$test +period_ns=$period +vcd=$out/$test.vcd +from_ns=$from +to_ns=$to >$out/$test.dump.log 2>&1 ||
     fail "+test=$test with dump ended badly, see $out/$test.dump.log"
 
   # OpenSTA's reader takes an identifier code that starts with '#' for a

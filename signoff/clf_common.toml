@@ -24,14 +24,6 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/clf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/clf_shift.sdc"]
-
 # test pins in functional mode, held by case analysis or unused
 [[timing.port]]
 name = "scan_*"

@@ -1,6 +1,15 @@
 include = ["signoff/clf_revb.limits.toml", "signoff/clf_common.toml", "signoff/clf_sources.toml"]
 design = "designs/clf_revb.json"
 
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/clf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clf_shift.sdc"]
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/clf/revb/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/clf/revb/6_final.odb"

@@ -1,0 +1,2 @@
+# 150 MHz grade
+set ::clf_period 6.666

@@ -1,0 +1,2 @@
+# 150 MHz grade
+export ABC_CLOCK_PERIOD_IN_PS = 6666

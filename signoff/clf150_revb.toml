@@ -1,0 +1,30 @@
+include = ["signoff/clf150_revb.limits.toml", "signoff/clf_common.toml", "signoff/clf_sources.toml"]
+design = "designs/clf150_revb.json"
+
+# modes
+# The grade's period file is read ahead of the shared constraints.
+[[mode]]
+name = "func"
+sdc = ["constraints/clf150.sdc", "constraints/clf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clf150.sdc", "constraints/clf_shift.sdc"]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/clf/clf150_revb/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/clf/clf150_revb/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/clf/clf150_revb/6_final.gds"
+
+# Revision B is an ECO on revision A's routed database. The clock tree, the
+# macros and the pins are frozen, and no start cell may move.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/clf/clf150/6_final.odb"
+keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
+except = ["lanes[*].calibration.dead_4$_DFF_PN0_"]
+reason = "each lane's dead-crystal flop joins the clock leaf of its window flop as a new sink"
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 400
