@@ -1,4 +1,4 @@
-# usage: ODB=... [SPEF=...] [STAGE_PARASITICS=placement|global_route] OUT=... \
+# usage: ODB=... [SPEF=...] OUT=... \
 #        openroad -no_init -no_splash -exit flow/endpoint_classes.tcl
 # Functional setup at the slow corner with sign-off's constraints, the
 # failing endpoints counted by class. With CLF_GRADE_SDC the grade's period
@@ -26,20 +26,20 @@ read_liberty $sram/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built [expr {[llength [get_cells -quiet -filter "ref_name == sg13g2_buf_16"]] > 0}]
-read_sdc constraints/clf_func.sdc
+
+# The parasitics come first, because the constraints pick the register
+# nearest the mean clock arrival as the ports' reference when they are read.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   if {![file exists $::env(SPEF)]} {
     fail "missing parasitics $::env(SPEF)"
   }
   read_spef $::env(SPEF)
   set parasitics $::env(SPEF)
-} elseif {[info exists ::env(STAGE_PARASITICS)] && $::env(STAGE_PARASITICS) eq "global_route"} {
-  estimate_parasitics -global_routing
-  set parasitics "global route estimate"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+read_sdc constraints/clf_func.sdc
 
 # classes
 # A clock gate is a region copy where the trunk clocks it, and a fine copy

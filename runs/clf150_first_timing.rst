@@ -9,13 +9,17 @@ constraints (``scan_en`` and ``test_mode`` held low), the slow corner with
 the Release 1.1 sign-off run. It counts every failing endpoint by class. A
 clock gate is a region copy where a trunk buffer clocks it and a fine copy
 where a branch buffer below a region copy does. A path from an input port
-is classed by its port.
+is classed by its port. As in sign-off, the parasitics are read before the
+constraints, because the constraints pick the ports' reference register (the
+one nearest the mean clock arrival) when they are read. A first count that
+read them the other way round took a reference 0.07 ns earlier and gave 15
+failing endpoints, with the port paths at -0.099 ns.
 
 Result
 ------
 
-Fifteen endpoints fail, far fewer than the plan expected, and the worst is
--0.303 ns.
+Twenty-two endpoints fail, far fewer than the plan expected, and the worst
+is -0.303 ns.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +49,9 @@ Fifteen endpoints fail, far fewer than the plan expected, and the worst is
      -
      -
    * - port paths (``xtal_``, ``inj_``)
-     - 6
-     - -0.099
-     - -0.289
+     - 13
+     - -0.168
+     - -0.995
    * - AXI
      - 0
      -
@@ -68,15 +72,16 @@ through 20 repeaters, mostly ``sg13g2_buf_1``::
                    0.102    0.002    7.654 v _77855_/GATE (sg13g2_slgcp_1)
                                     -0.303   slack (VIOLATED)
 
-The port paths are the enables of the lane gates, fed by ``xtal_data``. On
-the worst, the hold delay cell at the input costs 0.613 ns ahead of the
-enable logic::
+The port paths are the enables of the input gates, fed by ``xtal_data``,
+and the ``input_stage.crystal_live`` registers. On the worst, the hold delay
+cell at the input costs 0.613 ns ahead of the enable logic, and the gate is
+clocked 0.38 ns before the reference register::
 
-                            3.600    5.643 v input external delay
-     1    0.003    0.058    0.613    6.258 v hold28385/X (sg13g2_dlygate4sd3_1)
+                            3.600    5.711 v input external delay
+     1    0.003    0.058    0.613    6.327 v hold28385/X (sg13g2_dlygate4sd3_1)
      ...
-                   0.079    0.001    7.437 v _77871_/GATE (sg13g2_slgcp_1)
-                                    -0.099   slack (VIOLATED)
+                   0.079    0.001    7.506 v _77871_/GATE (sg13g2_slgcp_1)
+                                    -0.168   slack (VIOLATED)
 
 The seed queue and the clustering core fail through weak fan-out trees
 (``sg13g2_buf_1`` and ``sg13g2_buf_2`` at slews of 0.3 to 0.37 ns) that the
