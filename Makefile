@@ -141,7 +141,10 @@ $(RESULTS)/.grt-$(GRT_KEY): | $(RESULTS)/.cts-$(CTS_KEY)
 # Detailed routing starts only from a global route without overflow (the
 # router stops on any) and with setup slack above ROUTE_SETUP_LIMIT. A run
 # that ends its iterations with violations left stops the flow too.
-ROUTE_SETUP_LIMIT ?= -0.1
+# At 150 MHz global routing reads the adder paths into the frame sum about
+# 0.3 ns worse than the routed and extracted layout (-0.177 ns against
+# +0.131 ns before hold repair), so that grade starts from -0.2 ns.
+ROUTE_SETUP_LIMIT ?= $(if $(filter 150,$(GRADE)),-0.2,-0.1)
 $(RESULTS)/.route-$(ROUTE_KEY): | $(RESULTS)/.grt-$(GRT_KEY)
 	rm -f $(RESULTS)/.route-*
 	$(PYTHON_EXE) -c 'import json, sys; slack = json.load(open(sys.argv[1]))["globalroute__timing__setup__ws"]; \
