@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each looking for one kind of failure (ordinary
 operation, limits and errors, budgets). A second review of the plan added the
-cases DR-11 to DR-15, and a review of the revision B plan added DR-16 to
-DR-20. Each row gives the failing case, its severity, the fix
+cases DR-11 to DR-15, a review of the revision B plan added DR-16 to
+DR-20, and a review of the 150 MHz grade's budgets added DR-21 to DR-23. Each row gives the failing case, its severity, the fix
 that the specification carries, and the test or run that covers it. Bench runs
 are named by their plusargs.
 
@@ -179,3 +179,46 @@ are named by their plusargs.
        crystal is to be masked. Revision A ignores it.
      - ``test=workload`` of revision A, whose random spare bits must change
        nothing
+   * - DR-21
+     - The latest ``clk`` sink (2.483 ns, slow, derated) is in the clustering
+       core, where the worst endpoints are captured. Delaying their capture
+       by the 0.30 ns that 150 MHz needs would put them at 2.79 ns, over the
+       2.7 ns cap, and the balance step pulls back any launch leaf that is
+       advanced on purpose.
+     - high
+     - Capture-side skew in the clustering core is bounded at about 0.2 ns,
+       and a leaf advanced on purpose is named, kept out of the balance and
+       checked for hold. The grade needed neither: no leaf is skewed on
+       purpose, and the balance step runs as at 140 MHz.
+     - the insertion check (``check-clock``) on every layout of the grade,
+       and ``flow/endpoint_classes.tcl`` on each, which found no failing
+       clustering endpoint once repair stopped building buffer chains (runs,
+       First build of the 150 MHz grade)
+   * - DR-22
+     - The gate has one size, ``sg13g2_buf_8`` branches widened the spread,
+       and regions within 70 um moved the late end by 0.20 ns while idle
+       power rose from 13.7% to about 19%, so gate enables have no cheap
+       lever.
+     - high
+     - Extra gate copies only where an enable fails, within the idle
+       headroom of about 0.45 mW. The enables failed only through the
+       repair's buffer chains, so no copy was added, no group was left
+       ungated and the RTL is unchanged.
+     - the idle power check (``check-power``) on each layout of the grade,
+       and the failing endpoints by class before (the Release 1.1 layout at
+       6.666 ns) and after (runs, Release 1.1 layout at 150 MHz, First build
+       of the 150 MHz grade)
+   * - DR-23
+     - The flow leaves ``scan_en`` free and times it into the gate copies
+       within one functional period, about -0.24 ns at 150 MHz on the
+       Release 1.1 layout, which would lead the flow's setup repair on a
+       path that sign-off holds at 0 in ``func`` and times at 40 ns in
+       ``shift``.
+     - medium
+     - The flow bounds ``scan_en`` and ``test_mode`` by the 40 ns shift
+       period (``constraints/clf_flow.sdc``, with its reason), and their hold
+       is still repaired. Both grades read this constraint.
+     - the first timing of the Release 1.1 layout at 6.666 ns (runs, Release
+       1.1 layout at 150 MHz), and the flow's worst endpoint at each stage of
+       the grade, which is a functional one
+

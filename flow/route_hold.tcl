@@ -45,9 +45,19 @@ foreach inst [$block getInsts] {
 # Slew limits are repaired first, because the flow's estimates fall short
 # of the routed wires on long nets. With them, a bank 8 data input had
 # routed to 0.598 ns at the slow corner, over the macro's limit.
+#
+# The repair's own nets are routed only after it, on estimates, so its two
+# weakest buffers are kept out of it. A sg13g2_buf_1 that it put on a bank
+# data input routed to 520 um and 0.63 ns, and another, splitting a gate
+# enable whose antenna diodes counted as fanout, cost 0.19 ns of setup.
+# Setup lost to the slew repair is then won back by sizing alone.
 global_route -start_incremental
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_2_route_electrical_before_repair.rpt
+set weak_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+set_dont_use $weak_buffers
 repair_design -verbose
+unset_dont_use $weak_buffers
+repair_timing -setup -setup_margin 0 -sequence sizeup,swap -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

@@ -59,3 +59,48 @@ chain removal after the first repair only let the second repair build new
 ones. The enable drivers of the gate copies were traced back through their
 buffers on this database: 45 drivers reach copies more than 500 um away, and
 only this one (and two shorter ones, of 16 and 11 links) had a chain.
+
+Repair without the buffering move
+---------------------------------
+
+The trial that followed (6 threads, from the same placement) left the
+buffering move out of setup repair, so that repair removes, sizes, swaps,
+clones and splits only. The wire repeaters that ``repair_design`` puts on the
+long enables are then sized rather than rebuilt. The tree-stage repair ended
+at +0.003 ns with no violation and no rebuffer chain, and with sign-off's
+constraints only five port paths remained, at -0.006 ns at worst.
+
+Global routing read the worst path 0.18 ns short, into
+``output_stage.frame_sum[22]`` through the frame sum's adders. Detailed
+routing was started from there, and the extracted layout was better than the
+estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ns)
+     - TNS (ns)
+     - hold (ns)
+   * - tree and repair
+     - +0.001
+     - 0.00
+     - +0.050
+   * - global route, after its two repairs
+     - -0.177
+     - -0.73
+     - +0.005
+   * - routed, before the routed repair
+     - +0.131
+     -
+     - -0.001
+   * - routed, after the routed repair
+     - +0.093
+     -
+     - +0.039
+
+The routed figures are the flow's own, on its nominal extraction. The router
+ended with no violation. The move set was kept for the grade
+(``flow/clf150.mk``), and detailed routing of the grade starts from -0.2 ns
+at global routing rather than -0.1 ns. The 140 MHz grade keeps its repair as
+released.
