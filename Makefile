@@ -237,13 +237,15 @@ check-dropin:
 	$(PYTHON_EXE) scripts/abstract_compare.py build/views/clf.lef build/views_clf150/clf.lef
 	$(PYTHON_EXE) scripts/abstract_compare.py build/views/revb/clf.lef build/views_clf150/revb/clf.lef
 
+# SIGNOFF_ARGS passes options such as --record to both sign-off runs.
+SIGNOFF_ARGS ?=
 signoff-grade: final revb
 	status=0; \
-	signoff run signoff/$(LEVEL).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(SUBMAKE) checks VARIANT=$(VARIANT) || status=1; \
 	$(SUBMAKE) views VARIANT=$(VARIANT) SIGNOFF_DIR=$(SIGNOFF_OUT) || status=1; \
 	$(SUBMAKE) revb-sources || status=1; \
-	signoff run signoff/$(LEVEL)_revb.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT_REVB) || status=1; \
+	signoff run signoff/$(LEVEL)_revb.toml $(SIGNOFF_ARGS) -j $(NUM_CORES) --out $(SIGNOFF_OUT_REVB) || status=1; \
 	$(SUBMAKE) checks VARIANT=revb || status=1; \
 	$(SUBMAKE) views VARIANT=revb SIGNOFF_DIR=$(SIGNOFF_OUT_REVB) || status=1; \
 	exit $$status
