@@ -46,15 +46,18 @@ foreach inst [$block getInsts] {
 # of the routed wires on long nets. With them, a bank 8 data input had
 # routed to 0.598 ns at the slow corner, over the macro's limit.
 #
-# The repair's own nets are routed only after it, on estimates, so its two
-# weakest buffers are kept out of it. A sg13g2_buf_1 that it put on a bank
-# data input routed to 520 um and 0.63 ns, and another, splitting a gate
-# enable whose antenna diodes counted as fanout, cost 0.19 ns of setup.
-# Setup lost to the slew repair is then won back by sizing alone.
+# The repair's own nets are routed only after it, on estimates, so it may
+# use only strong buffers. A sg13g2_buf_1 that it put on a bank data input
+# routed to 520 um and 0.63 ns, and with the weak buffers barred it drove a
+# 600 um gate enable from a delay cell at 1.17 ns. Antenna diodes count as
+# fanout here but not at sign-off, so the fanout bound is lifted and a net
+# is not split for its diodes. Setup lost to the slew repair is then won
+# back by sizing alone.
 global_route -start_incremental
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_2_route_electrical_before_repair.rpt
-set weak_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+set weak_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
 set_dont_use $weak_buffers
+set_max_fanout 1000 [current_design]
 repair_design -verbose
 unset_dont_use $weak_buffers
 repair_timing -setup -setup_margin 0 -sequence sizeup,swap -verbose

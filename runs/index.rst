@@ -163,6 +163,39 @@ are estimated from placement or global routing, as the column says.
      - 0
      - 0 (DRC deck)
      - 58.2% utilization
+   * - Release 1.1 layout at 150 MHz
+     - ``0df7287``
+     - ``df55a21``, timed by ``flow/endpoint_classes.tcl`` at 6.666 ns
+     - timing only
+     - extracted (sign-off's)
+     - -0.303
+     - -1.82
+     -
+     -
+     -
+     - 22 failing endpoints
+   * - first build of the 150 MHz grade
+     - ``0df7287``
+     - ``7929391``
+     - clock tree and repair, stopped in global route
+     - placement
+     - -2.091 (sign-off's constraints)
+     - -188
+     - +0.050
+     -
+     -
+     - 180 failing endpoints
+   * - 150 MHz trial, no buffering move in setup repair
+     - ``0df7287``
+     - ``dc301b3`` with ``SETUP_MOVE_SEQUENCE``, 6 threads
+     - detailed route and the routed repair
+     - extracted (the flow's nominal)
+     - +0.093
+     - 0.00
+     - +0.039
+     - 0
+     - 0 (router)
+     - 58% utilization
 
 Records
 -------
@@ -183,3 +216,5 @@ Records
    release_1_0
    release_1_1
    clock_spread
+   clf150_first_timing
+   clf150_first_build
