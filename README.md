@@ -186,9 +186,9 @@ The project needs these tools as installed on the build machine:
 | `model/` | the reference model used by the bench, and the seed-count search |
 | `tb/` | the self-checking testbench (twelve runs), and the bank enable check built around it |
 | `eco/` | revision B's changes to the RTL and the bench, as patches |
-| `designs/` | the design description of revision B |
-| `constraints/` | SDC for the `func` and `shift` modes, and the flow's copy |
-| `flow/` | the flow's settings and Tcl hooks (floorplan, macros, pins, grid, scan, clock, revision B's ECO) |
+| `designs/` | the design descriptions of revision B and of the 150 MHz grade's two levels |
+| `constraints/` | SDC for the `func` and `shift` modes, the flow's copy, and the 150 MHz grade's period |
+| `flow/` | the flow's settings and Tcl hooks (floorplan, macros, pins, grid, scan, clock, revision B's ECO), and the 150 MHz grade's settings |
 | `scripts/` | the project's own checks and the CI script |
 | `tests/cases/` | bad inputs that each own check must fail on |
 | `signoff/` | sign-off configuration, locked limits and open items |
@@ -198,15 +198,21 @@ The project needs these tools as installed on the build machine:
 ## Use
 
     make                 # both revisions to GDS, the views, reports and picture
-    make signoff         # both revisions, then signoff run, the own checks and the hand-off views of each
+    make GRADE=150       # the same for the 150 MHz grade
+    make signoff         # all four levels, both grades side by side (8 and 7 threads), each revision
+                         # with signoff run, the own checks and the hand-off views, then check-dropin
+    make signoff-grade GRADE=150 NUM_CORES=7 # one grade's two levels
     make revb            # revision B: the ECO on revision A's routed database
     make ci-flow         # through global placement, with the flow's checks
     make check-floorplan # floorplan and scan targets on the placed design
     make check-banks     # bank enables of the RTL over every bench run
     make check-cases     # each own check on its bad input
+    make check-dropin    # the 150 MHz grade's abstracts against the 140 MHz grade's, after both sign-off runs
+    make endpoint-classes GRADE=150 # failing setup endpoints by class, with sign-off's constraints
     make liberty-cross-check # the final layout timed with the platform's older Liberty, after sign-off
     scripts/ci.sh        # the test command that CI runs
 
 Build results go to `build/`, which is not committed. `make signoff` writes
 the hand-off views of revision A to `build/views` and of revision B to
-`build/views/revb` (integration notes, Views).
+`build/views/revb`, and those of the 150 MHz grade to `build/views_clf150`
+and `build/views_clf150/revb` (integration notes, Views).
