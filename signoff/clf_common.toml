@@ -1,12 +1,5 @@
 related_clocks = [["clk", "aclk"]]
 
-# full load: the workload run's stream of legal frames, without the bank
-# loading and read-back around it
-[power]
-workload = "test=workload"
-from_ns = "stream_start_ns"
-to_ns = "stream_end_ns"
-
 # corners
 # The standard cells are timed with the kit's own Liberty, as in the flow.
 [[corner]]

@@ -1,6 +1,13 @@
 include = ["signoff/clf_revb.limits.toml", "signoff/clf_common.toml", "signoff/clf_sources.toml"]
 design = "designs/clf_revb.json"
 
+# full load: the workload run's stream of legal frames, without the bank
+# loading and read-back around it
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+
 # modes
 [[mode]]
 name = "func"
