@@ -1020,3 +1020,54 @@ tree, the macros and the pins frozen and at most 400 cells added or moved.
 Each new flop joins the clock leaf of its lane's window flag, which has room
 for one more register (Clock structure), and an existing scan chain next to a
 flop of the same lane.
+
+Speed grade at 150 MHz
+----------------------
+
+The block is also delivered at 150 MHz, for chips that run the trigger
+faster, as the levels ``clf150`` (revision A) and ``clf150_revb`` (revision B,
+made by the same ECO on ``clf150``'s routed database). It is the same block:
+the RTL of the freeze, the outline, the pin positions and layers, the supply
+straps, the floorplan and the clock structure described above, so that its
+abstract takes the 140 MHz block's place on the chip top. ``clk`` runs at
+6.666 ns and ``aclk`` at 13.332 ns, divided from it at the chip top as
+before. The port budgets, uncertainties, derates, modes and all other targets
+are those of the 140 MHz block, so the share of each port within the block
+is 0.476 ns smaller than in the table of port budgets.
+
+Both grades read the same constraint files. The period is the only figure
+that differs, and it is set in a file of its own
+(``constraints/clf150.sdc``), which sign-off reads ahead of the shared files
+and the flow reads through ``CLF_GRADE_SDC``.
+
+.. list-table:: Flow settings that differ between the grades
+   :header-rows: 1
+
+   * - setting
+     - 140 MHz
+     - 150 MHz
+     - reason
+   * - synthesis target
+     - 7,142 ps
+     - 6,666 ps
+     - the mapping is for area, and the two netlists are the same
+   * - setup repair moves
+     - all
+     - without buffering
+     - the buffering move strings ``sg13g2_buf_1`` cells in series on the
+       long enables of the gate copies, 45 in one chain
+   * - slack at global routing from which detailed routing starts
+     - -0.1 ns
+     - -0.2 ns
+     - global routing reads the adder paths into the frame sum about 0.3 ns
+       worse than the extracted layout
+
+Two changes made for the grade apply to both grades. The flow bounds
+``scan_en`` and ``test_mode`` by the 40 ns shift period, and the slew repair
+after detailed routing uses only ``sg13g2_buf_4`` and larger buffers, with
+the fanout bound lifted so that no net is split for its antenna diodes. No
+clock leaf is skewed on purpose, and no gate copy was added. The clock tree
+of the grade has the same structure as the 140 MHz tree. At the slow corner
+its ``clk`` sinks lie between 1.170 and 2.441 ns (the banks first, from 1.170
+to 1.247 ns) and its ``aclk`` sinks between 1.926 and 2.024 ns. At the fast
+corner the ``clk`` sinks lie between 0.482 and 0.961 ns.

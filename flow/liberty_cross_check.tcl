@@ -17,9 +17,9 @@ switch $corner {
 }
 read_db $::env(ODB)
 set ::clock_tree_built 1
+read_spef $::env(SIGNOFF_DIR)/parasitics/$corner.spef
 read_sdc constraints/clf_$mode.sdc
 sta::set_analysis_type_cmd on_chip_variation
-read_spef $::env(SIGNOFF_DIR)/parasitics/$corner.spef
 
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4

@@ -5,12 +5,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(REPORT_STAGE) ne "3_place"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(REPORT_SDC)
 
 # parasitics of the stage
 # The final layout takes sign-off's parasitics of each corner where a
 # sign-off run has left them. The flow's own extraction is nominal, so its
-# figures are a guide only.
+# figures are a guide only. They are read ahead of the constraints, as in
+# sign-off, because the constraints pick the ports' reference register by
+# its clock arrival when they are read.
 set signoff_spef [expr {[info exists ::env(SIGNOFF_DIR)] ? "$::env(SIGNOFF_DIR)/parasitics" : ""}]
 switch -glob $::env(REPORT_STAGE) {
   6_* {
@@ -25,6 +26,7 @@ switch -glob $::env(REPORT_STAGE) {
     estimate_parasitics -placement
   }
 }
+read_sdc $::env(REPORT_SDC)
 
 set report $::env(REPORTS_DIR)/timing_$::env(REPORT_STAGE)_[file rootname [file tail $::env(REPORT_SDC)]].txt
 report_worst_slack -max > $report

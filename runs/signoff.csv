@@ -28,25 +28,44 @@ clf150,exceptions,8
 clf150,hold_slack_ns,0.040396
 clf150,max_delays_ns,6.666
 clf150,period_ns,6.666
+clf150,power_mw,36.4839
 clf150,setup_slack_ns,0.080018
 clf150,synth_cells,46778
 clf150,timed_endpoints,45601
 clf150,wire_length_um,3.00564e+06
+clf150_revb,bench_frame_cycles,32
+clf150_revb,bench_latency_cycles,13
+clf150_revb,bench_stream_end_ns,236143
+clf150_revb,bench_stream_start_ns,215418
+clf150_revb,cell_area_um2,901588
+clf150_revb,core_area_um2,2.31333e+06
+clf150_revb,die_area_um2,2.35369e+06
+clf150_revb,eco_cells,37
+clf150_revb,excepted_endpoints,13496
+clf150_revb,exceptions,8
+clf150_revb,hold_slack_ns,0.040401
+clf150_revb,max_delays_ns,6.666
+clf150_revb,period_ns,6.666
+clf150_revb,power_mw,36.385
+clf150_revb,setup_slack_ns,0.082414
+clf150_revb,synth_cells,46651
+clf150_revb,timed_endpoints,45649
+clf150_revb,wire_length_um,3.01264e+06
 clf_revb,bench_frame_cycles,32
 clf_revb,bench_latency_cycles,13
 clf_revb,bench_stream_end_ns,253005
 clf_revb,bench_stream_start_ns,230801
-clf_revb,cell_area_um2,901437
+clf_revb,cell_area_um2,900922
 clf_revb,core_area_um2,2.31333e+06
 clf_revb,die_area_um2,2.35369e+06
-clf_revb,eco_cells,38
-clf_revb,excepted_endpoints,13504
+clf_revb,eco_cells,39
+clf_revb,excepted_endpoints,13518
 clf_revb,exceptions,8
-clf_revb,hold_slack_ns,0.027596
+clf_revb,hold_slack_ns,0.036564
 clf_revb,max_delays_ns,7.142
 clf_revb,period_ns,7.142
-clf_revb,power_mw,34.0862
-clf_revb,setup_slack_ns,0.17381
+clf_revb,power_mw,34.0255
+clf_revb,setup_slack_ns,0.136757
 clf_revb,synth_cells,46651
-clf_revb,timed_endpoints,45725
-clf_revb,wire_length_um,3.023e+06
+clf_revb,timed_endpoints,45681
+clf_revb,wire_length_um,3.01744e+06
