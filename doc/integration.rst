@@ -284,3 +284,24 @@ buffers that carry the spare bit from the read register to the flop. The
 eight flops join the scan chains right after the window flags of their
 lanes, so chains 0, 1, 6 and 7 grow by one to three flops, and the scan
 patterns differ between the revisions.
+
+Speed grade at 150 MHz
+----------------------
+
+The 150 MHz grade (``clf150`` and ``clf150_revb``) takes the same place on
+the chip. Its abstract has the size, pin names, directions, layers and shapes
+of the 140 MHz block's, supply straps included, which ``make check-dropin``
+compares on both revisions' LEF files after the two grades are signed off.
+``make signoff`` writes its views to ``build/views_clf150`` and
+``build/views_clf150/revb``, with the files listed under Views.
+
+Its timing views and constraints are at 150 MHz: ``clk`` at 6.666 ns and
+``aclk`` at 13.332 ns, divided by two at the chip top with the phase given
+under Clocks. The port budgets outside the block are the same in ns, so the
+chip must meet the same input and output delays at the shorter period. The
+other rules of these notes apply unchanged. In the Release 1.2 build the
+latest sink is at 2.441 ns on ``clk`` at the slow corner in both revisions,
+and the mean arrival at the registers, from which the port budgets count, is
+2.001 ns on ``clk`` and 1.868 ns on ``aclk``. The alignment window of the two
+clock pins is read from ``reports/clock_alignment_*.rpt`` of the grade's
+views in the same way as for the 140 MHz block.

@@ -1070,4 +1070,8 @@ clock leaf is skewed on purpose, and no gate copy was added. The clock tree
 of the grade has the same structure as the 140 MHz tree. At the slow corner
 its ``clk`` sinks lie between 1.170 and 2.441 ns (the banks first, from 1.170
 to 1.247 ns) and its ``aclk`` sinks between 1.926 and 2.024 ns. At the fast
-corner the ``clk`` sinks lie between 0.482 and 0.961 ns.
+corner the ``clk`` sinks lie between 0.482 and 0.961 ns. Sign-off gives
+0.539 ns of skew between registers and a worst clock-pin slew of 120.1 ps at
+the typical corner. These figures are from the Release 1.2 build, whose
+setup slack is +0.080 ns and whose hold slack at the fast corner is
++0.040 ns inside the block and +0.068 ns at the bank inputs.

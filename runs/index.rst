@@ -196,6 +196,17 @@ are estimated from placement or global routing, as the column says.
      - 0
      - 0 (router)
      - 58% utilization
+   * - Release 1.2 build, four levels
+     - ``0df7287``, revision B with ``eco/rtl.patch``
+     - ``e3cdeb7``, one build folder, 140 MHz at 8 threads, 150 MHz at 7
+     - GDS and full sign-off of all four levels with ``--record``, SIGNOFF PASS
+     - extracted
+     - 140: +0.139, B +0.137; 150: +0.080, B +0.082
+     - 0.00
+     - 140: +0.031, B +0.037; 150: +0.040, B +0.040
+     - 0
+     - 0 (DRC deck)
+     - 58.2% utilization
 
 Records
 -------
@@ -218,3 +229,4 @@ Records
    clock_spread
    clf150_first_timing
    clf150_first_build
+   release_1_2

@@ -6,8 +6,9 @@ crystals a cycle, calibrates each crystal from one SRAM bank per lane, finds
 local-maximum clusters with a 3 x 3 window, classifies them against a
 background table indexed by turns since injection, and sends cluster records
 and the frame's clean energy sum to the trigger link. It is built flat in
-IHP SG13G2 at 140 MHz with nine 256 x 32 SRAM macros. Revision B, a
-dead-crystal mask, follows as an ECO.
+IHP SG13G2 at 140 MHz with nine 256 x 32 SRAM macros, and again at 150 MHz
+as a speed grade (`clf150`) on the same outline, pins and RTL. Revision B, a
+dead-crystal mask, follows as an ECO in both grades.
 
 ![Routed block](runs/clf_routed.png)
 
@@ -18,17 +19,61 @@ east, and the TopMetal1 supply straps across the die.
 
 ## Status
 
-Release 1.1: both revisions got SIGNOFF PASS with the kit's standard-cell
-Liberty. A clean clone of commit `df55a21` ran `make signoff` with 8
-threads and an empty build folder, and passed with exit status 0. It rebuilt
-revision A (RTL of `0df7287`) and revision B (an ECO of 38 cells on revision
-A's routed database) to GDS, and every own check of both passed. Its flow is
-that of `fa75840`, whose own clean-clone run failed only the record check,
-because the count of endpoints under the timing exceptions moved with the
-new clock balance (the exceptions are the same eight); the record was
-renewed from that run's databases (`600518c`). The release's earlier form,
-commit `6198d93`, also passed from a clean clone (runs, Release 1.1).
+Release 1.2 (this commit) adds the 150 MHz grade. In one build folder, all
+four levels (`clf`, `clf_revb`, `clf150`, `clf150_revb`) were built from the
+flow of commit `e3cdeb7` and signed off with `--record`, and each gave
+SIGNOFF PASS. Every own check of the four passed, the views were written, and
+the grade's abstracts match the 140 MHz ones (`make check-dropin`). The
+140 MHz levels were rebuilt because their shared constraints and routed
+repair changed, and they pass with the figures in runs, Release 1.2.
+
+Release 1.2 is not yet signed off as a release: the run that the release
+asks for, `make signoff` from a clean clone with an empty build folder,
+building all four levels, has not been made. Its figures must match the
+record of this build. Release 1.1 (commit `bbb491c`, SIGNOFF PASS from a
+clean clone of `df55a21`) stays buildable from its commit.
 `signoff/pending` has no open row.
+
+## Release 1.2
+
+The figures below come from the Release 1.2 build (runs, Release 1.2). The
+RTL is that of the freeze. Both grades read the same constraint files,
+with the period as their one difference, and the same flow scripts, with the
+grade's settings in `flow/clf150.mk`.
+
+| figure | 140 MHz, A | 150 MHz, A | 140 MHz, B | 150 MHz, B |
+|---|---|---|---|---|
+| setup, slow corner | +0.139 ns | +0.080 ns | +0.137 ns | +0.082 ns |
+| hold inside the block, fast corner | +0.031 ns | +0.040 ns | +0.037 ns | +0.040 ns |
+| hold at the bank inputs, fast and slow corner | +0.098, +0.329 ns | +0.068, +0.248 ns | | |
+| clock-pin slew, typical corner | 107.1 ps | 120.1 ps | 107.1 ps | 120.1 ps |
+| clock insertion, slow corner | 2.384 ns | 2.441 ns | 2.385 ns | 2.441 ns |
+| spread between registers, slow corner | 0.555 ns | 0.539 ns | 0.555 ns | 0.539 ns |
+| idle over full-load cell power | 13.35% | 13.53% | 13.39% | 13.57% |
+| full-load power | 34.1 mW | 36.5 mW | 34.0 mW | 36.4 mW |
+| placed standard cells | 53,236 | 53,170 | 53,275 | 53,208 |
+| cells added or moved by the ECO | | | 39 and 0 | 37 and 0 |
+
+The grade closes with these changes:
+
+- setup repair without the buffering move, which strung 45 `sg13g2_buf_1`
+  cells in series on one gate enable at 150 MHz (runs, First build of the
+  150 MHz grade);
+- the flow times `scan_en` and `test_mode` at the 40 ns shift period, so that
+  its repair never chases them (design review DR-23), in both grades;
+- the slew repair after detailed routing uses only strong buffers and lifts
+  the fanout bound, in both grades, after the 140 MHz rebuild failed with the
+  earlier repair (runs, Release 1.2).
+
+No clock leaf is skewed on purpose, no gate copy was added and the RTL is
+unchanged (DR-21, DR-22). These stay open or weak:
+
+- The fresh-clone release run of the four levels has not been made.
+- Setup at 150 MHz is +0.080 ns, and global routing reads the frame sum's
+  adder paths 0.18 ns short, so detailed routing of the grade starts from
+  -0.2 ns at global routing rather than -0.1 ns.
+- `make liberty-cross-check` has not been run on the Release 1.2 layouts.
+- The items still open from Release 1.1, below.
 
 ## Release 1.1
 
@@ -128,7 +173,8 @@ hold the block's 1.5% share of the static IR drop.
 
 Figures come from the run named beside them (see `runs/`). Timing is from
 sign-off with extracted parasitics, 5% derates and the specification's
-uncertainty.
+uncertainty. The tables of the 140 MHz grade give the Release 1.1 run. Its
+rebuild in the Release 1.2 build is compared with it in runs, Release 1.2.
 
 ### Revision A
 
@@ -167,6 +213,36 @@ uncertainty.
 | DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.049% | Release 1.1 run |
 | latency, frame interval | 15, 32 cycles | 13, 32 | Release 1.1 run, bench workload |
 | sign-off | SIGNOFF PASS | as revision A | Release 1.1 run |
+
+### 150 MHz grade, revision A (`clf150`)
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock, setup, slow corner | 6.666 ns, slack >= 0 | +0.080 ns | Release 1.2 build |
+| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.040 ns fast, +0.147 ns slow; bank inputs +0.068 ns fast, +0.248 ns slow | Release 1.2 build, `make timing-report GRADE=150` for the banks |
+| AXI clock | 13.332 ns, synchronous with `clk` | met in every mode and corner | Release 1.2 build |
+| uncertainty, port budgets, derates, modes | as at 140 MHz | sdc, constrained, exceptions and clocks pass in `func` and `shift`; port skew 0.200 ns | Release 1.2 build |
+| full scan, 8 chains | 8 chains | 6,650 flops on 8 chains; shift simulation passes | Release 1.2 build, `scripts/scan_shift.sh` |
+| outline, pins, layers, supply straps | equal to `clf` | abstract equal to `clf`'s in size, pins, layers and shapes | `make check-dropin` |
+| static IR drop | block share 1.5% | 0.052% | Release 1.2 build |
+| DRC, LVS | clean | clean | Release 1.2 build |
+| clock insertion delay | 2.7 ns | 2.441 ns slow; clock-pin slew 120.1 ps against 135 ps (limit 150 ps) at the typical corner; 0.539 ns between registers | Release 1.2 build, `scripts/clock_insertion.sh` |
+| idle power | 15% of full load | 13.53% (4.72 mW over 34.90 mW) | Release 1.2 build, `scripts/idle_power.sh` |
+| latency, frame interval | 15, 32 cycles | 13, 32 | Release 1.2 build, bench workload at 6.666 ns |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`; fresh-clone run not made | Release 1.2 build |
+
+### 150 MHz grade, revision B (`clf150_revb`)
+
+| target | limit | measured | source |
+|---|---|---|---|
+| setup, slow corner | slack >= 0 | +0.082 ns | Release 1.2 build |
+| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.040 ns fast, +0.147 ns slow | Release 1.2 build |
+| frozen clock tree, macros, pins | unchanged | frozen check passes, 8 new clock sinks allowed | Release 1.2 build |
+| cells added or moved | 400 | 37 added, 0 moved | Release 1.2 build, `eco_cells` |
+| clock insertion delay | 2.7 ns | 2.441 ns slow; clock-pin slew 120.1 ps | Release 1.2 build |
+| idle power | 15% of full load | 13.57% (4.72 mW over 34.81 mW) | Release 1.2 build, `scripts/idle_power.sh` |
+| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.052% | Release 1.2 build |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`; fresh-clone run not made | Release 1.2 build |
 
 ## Tools
 
