@@ -214,7 +214,11 @@ run, with the kit's Liberty).
 The ``aclk`` pin's edge may therefore arrive at most 146 ps after and at most
 170 ps before the matching ``clk`` edge, at every corner. Both limits are
 set by hold at the fast corner. In ``shift`` mode the hold slacks are the
-same and the setup slacks larger.
+same and the setup slacks larger. The 140 MHz block of the Release 1.2 build
+narrows the window to 78 ps after and 177 ps before (the worst of both
+revisions, from the same reports), and the chip must hold that one for the
+views of that build. The 150 MHz grade allows 151 ps after and 191 ps before
+(runs, Release 1.2).
 
 Insertion delay from either clock pin to the registers is at most 2.7 ns at
 the slow corner, to match the deserializers' capture flops. The ``aclk`` tree

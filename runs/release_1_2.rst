@@ -179,10 +179,19 @@ the flow's setup repair at each stage of the grade is a functional one
 at global routing), and no flow report of the grade has a path from
 ``scan_en``.
 
+The drop-in comparison (``make check-dropin``) ran on the views of this
+build and passed for both revisions: the same size, 454 pins and 602 pin
+shapes, with no difference.
+
+The alignment window of the two clock pins (integration notes, Clocks)
+narrowed at 140 MHz. ``aclk`` may now arrive at most 78 ps after its ``clk``
+edge (79 ps in revision B), against 146 ps in Release 1.1, and at most
+177 ps before it. At 150 MHz the window is 151 ps late and 191 ps early.
+Both limits are hold slacks at the fast corner between the clocks, read from
+the views' ``clock_alignment`` reports.
+
 Not done
 --------
 
 - The fresh-clone release run of all four levels.
 - ``make liberty-cross-check`` was not run on the new layouts.
-- The drop-in comparison (``make check-dropin``) ran on the views of this
-  build: DROPIN.
