@@ -130,6 +130,10 @@ Revision B:
      - +0.028 ns
      - +0.037 ns
      - +0.040 ns
+   * - hold at the bank inputs, fast and slow
+     - +0.105 ns fast
+     - +0.099 and +0.331 ns
+     - +0.068 and +0.247 ns
    * - clock-pin slew, typical corner
      - 115.7 ps
      - 107.1 ps

@@ -45,7 +45,7 @@ grade's settings in `flow/clf150.mk`.
 |---|---|---|---|---|
 | setup, slow corner | +0.139 ns | +0.080 ns | +0.137 ns | +0.082 ns |
 | hold inside the block, fast corner | +0.031 ns | +0.040 ns | +0.037 ns | +0.040 ns |
-| hold at the bank inputs, fast and slow corner | +0.098, +0.329 ns | +0.068, +0.248 ns | | |
+| hold at the bank inputs, fast and slow corner | +0.098, +0.329 ns | +0.068, +0.248 ns | +0.099, +0.331 ns | +0.068, +0.247 ns |
 | clock-pin slew, typical corner | 107.1 ps | 120.1 ps | 107.1 ps | 120.1 ps |
 | clock insertion, slow corner | 2.384 ns | 2.441 ns | 2.385 ns | 2.441 ns |
 | spread between registers, slow corner | 0.555 ns | 0.539 ns | 0.555 ns | 0.539 ns |
@@ -73,6 +73,9 @@ unchanged (DR-21, DR-22). These stay open or weak:
   adder paths 0.18 ns short, so detailed routing of the grade starts from
   -0.2 ns at global routing rather than -0.1 ns.
 - `make liberty-cross-check` has not been run on the Release 1.2 layouts.
+- At 140 MHz the rebuilt layouts narrow the alignment window of the two
+  clock pins: `aclk` may arrive at most 78 ps after `clk`, against 146 ps in
+  Release 1.1 (integration notes, Clocks).
 - The items still open from Release 1.1, below.
 
 ## Release 1.1
@@ -236,7 +239,7 @@ rebuild in the Release 1.2 build is compared with it in runs, Release 1.2.
 | target | limit | measured | source |
 |---|---|---|---|
 | setup, slow corner | slack >= 0 | +0.082 ns | Release 1.2 build |
-| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.040 ns fast, +0.147 ns slow | Release 1.2 build |
+| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.040 ns fast, +0.147 ns slow; bank inputs +0.068 ns fast, +0.247 ns slow | Release 1.2 build, `make timing-report GRADE=150 VARIANT=revb` for the banks |
 | frozen clock tree, macros, pins | unchanged | frozen check passes, 8 new clock sinks allowed | Release 1.2 build |
 | cells added or moved | 400 | 37 added, 0 moved | Release 1.2 build, `eco_cells` |
 | clock insertion delay | 2.7 ns | 2.441 ns slow; clock-pin slew 120.1 ps | Release 1.2 build |
