@@ -194,8 +194,13 @@ edge (79 ps in revision B), against 146 ps in Release 1.1, and at most
 Both limits are hold slacks at the fast corner between the clocks, read from
 the views' ``clock_alignment`` reports.
 
+``make liberty-cross-check`` timed revision A of both grades with the
+platform's older Liberty on the same layout and parasitics. At 140 MHz it
+reads +0.304 ns of setup at the slow corner and +0.062 ns of hold at the
+fast corner, and at 150 MHz +0.139 and +0.065 ns, in both cases better than
+sign-off with the kit's Liberty. Revision B was not cross-checked.
+
 Not done
 --------
 
 - The fresh-clone release run of all four levels.
-- ``make liberty-cross-check`` was not run on the new layouts.

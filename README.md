@@ -72,7 +72,6 @@ unchanged (DR-21, DR-22). These stay open or weak:
 - Setup at 150 MHz is +0.080 ns, and global routing reads the frame sum's
   adder paths 0.18 ns short, so detailed routing of the grade starts from
   -0.2 ns at global routing rather than -0.1 ns.
-- `make liberty-cross-check` has not been run on the Release 1.2 layouts.
 - At 140 MHz the rebuilt layouts narrow the alignment window of the two
   clock pins: `aclk` may arrive at most 78 ps after `clk`, against 146 ps in
   Release 1.1 (integration notes, Clocks).
