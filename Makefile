@@ -186,6 +186,8 @@ views: final
 	  VIEW=timing CORNER=$$corner ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) \
 	    $(OPENROAD) -log $(LOGS)/views_timing_$$corner.log flow/views.tcl || exit 1; \
 	done
+	$(PYTHON_EXE) scripts/view_corners.py $(VIEWS)/clf_slow.lib $(VIEWS)/clf_typ.lib $(VIEWS)/clf_fast.lib \
+	  | tee $(LOGS)/views_corners.log
 	if [ -n "$(SIGNOFF_DIR)" ]; then \
 	  mkdir -p $(VIEWS)/reports && \
 	  cp $(SIGNOFF_DIR)/report.json $(VIEWS)/reports/signoff.json && \
@@ -323,6 +325,7 @@ check-cases:
 	$(PYTHON_EXE) $(CASES)/tm2_spacing/make_gds.py
 	$(PYTHON_EXE) $(CASES)/abstract_compare/make_lef.py
 	$(PYTHON_EXE) $(CASES)/utilization/make_def.py
+	$(PYTHON_EXE) $(CASES)/view_corners/make_libs.py
 	for case in clock_insertion/late_clock utilization/dense; do \
 	  DEF=$(CASES)/$$case.def ODB=build/checks/cases/$$(basename $$case).odb \
 	    openroad -no_init -no_splash -exit $(CASES)/def_to_odb.tcl >/dev/null || exit 1; \
@@ -337,6 +340,9 @@ check-cases:
 	  $(PYTHON_EXE) scripts/tm2_spacing.py $(CASES)/tm2_spacing/tm2_close.gds
 	$(CASES)/expect_fail.sh 'pin s_axi_awvalid lacks Metal2' \
 	  $(PYTHON_EXE) scripts/abstract_compare.py $(CASES)/abstract_compare/reference.lef $(CASES)/abstract_compare/moved_pin.lef
+	$(CASES)/expect_fail.sh 'out of corner order [1-9]' \
+	  $(PYTHON_EXE) scripts/view_corners.py build/checks/cases/view_slow.lib \
+	    build/checks/cases/view_typ.lib build/checks/cases/view_fast_as_slow.lib
 	$(CASES)/expect_fail.sh 'limits 45 to 55 %' \
 	  env ODB=build/checks/cases/dense.odb openroad -no_init -no_splash -exit scripts/utilization.tcl
 	$(CASES)/expect_fail.sh 'unknown control output samples [1-9]' \

@@ -32,7 +32,11 @@ flow's own extraction, for a look before sign-off.
      - final netlist with scan chains and clock tree
    * - ``clf_slow.lib``, ``clf_typ.lib``, ``clf_fast.lib``
      - timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-       fast (1.32 V, -40 C) corners, each written in a session of its own
+       fast (1.32 V, -40 C) corners, each written in a session of its own;
+       ``scripts/view_corners.py`` then checks that every delay arc is
+       strictly slower at the slow corner than at the typical one, and there
+       slower than at the fast one, so that no view carries another corner's
+       delays (``make views`` stops otherwise)
    * - ``clf_slow.spef``, ``clf_typ.spef``, ``clf_fast.spef``
      - the parasitics of the sign-off run, at each corner
    * - ``clf_func.sdc``, ``clf_shift.sdc``
