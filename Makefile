@@ -88,7 +88,7 @@ REVB_FINAL_KEY := $(ECO_KEY)
 .PHONY: all synth floorplan gpl place cts grt route final views signoff ci ci-flow placed-odb \
   check-floorplan timing-report clock-report liberty-cross-check picture cell-counts clean-flow \
   checks check-xcheck check-scan check-utilization check-clock check-power check-tm2 check-banks check-cases \
-  revb-sources eco revb revb-views signoff-grade endpoint-classes check-dropin
+  revb-sources eco revb revb-views signoff-grade endpoint-classes check-dropin antenna-trial
 
 all: final views revb revb-views check-floorplan timing-report clock-report picture
 
@@ -231,6 +231,12 @@ signoff:
 	make --no-print-directory check-dropin || status=1; \
 	grep -h -E '^SIGNOFF|FAILED|^make.*Error' build/signoff_140.log build/signoff_150.log; \
 	exit $$status
+
+# chip-level antenna trial of the abstract, with the kit's deck on the
+# merged layout (about 20 minutes)
+antenna-trial:
+	ABSTRACT=$(VIEWS)/clf.lef OUT=build/chip_antenna DECK=1 \
+	  $(OPENROAD) -log build/chip_antenna.log scripts/chip_antenna_trial.tcl
 
 # drop-in
 # Each revision of the 150 MHz grade must fit the place of the 140 MHz one

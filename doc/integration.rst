@@ -76,9 +76,22 @@ Every signal pin of the abstract carries antenna data:
 ``ANTENNAGATEAREA`` on inputs, ``ANTENNADIFFAREA`` on outputs, and
 ``ANTENNAPARTIALMETALAREA`` for each layer of the pin's net inside the block.
 The gate and diffusion areas are the sums of the kit's figures for the cell
-pins on the net, given on the layer of the pin's own shape. The chip's router
-and antenna check take them in place of the block's interior (runs, Antenna
+pins on the net, given on the layer of the pin's own shape (runs, Antenna
 data in the block abstract).
+
+OpenROAD's ``check_antennas`` and ``repair_antennas`` at the chip top read
+the gate and diffusion areas but not the partial metal areas (runs,
+Chip-level antenna trial of the block abstract). A chip net into a pin whose
+gate is joined on the pin's own layer can therefore pass them and still
+break the kit's rule in the merged GDS. In that trial, a 249 um Metal2 wire
+into ``scan_en`` read 158.6 against the limit of 200 in OpenROAD and 243.2
+in the kit's antenna deck. The chip must run the kit's antenna deck on the
+merged GDS, or repair with a margin that covers the block's own metal.
+That metal adds up to about 100 (half the limit) to the ratio of the pins
+that the trial looked at, and a repair with such a margin was not tried. On
+pins whose gate is joined only above the pin's layer, the abstract errs the
+other way, and OpenROAD may insert diodes that the deck shows are not
+needed.
 
 Outline and pins
 ----------------

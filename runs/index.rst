@@ -230,3 +230,4 @@ Records
    clf150_first_timing
    clf150_first_build
    release_1_2
+   chip_antenna_trial

@@ -75,6 +75,14 @@ unchanged (DR-21, DR-22). These stay open or weak:
 - At 140 MHz the rebuilt layouts narrow the alignment window of the two
   clock pins: `aclk` may arrive at most 78 ps after `clk`, against 146 ps in
   Release 1.1 (integration notes, Clocks).
+- OpenROAD's antenna check at a chip top reads the abstract's gate and
+  diffusion areas but not its partial metal areas. In a small chip top, a
+  Metal2 wire into `scan_en` passed it at 158.6 and broke the kit's rule at
+  243.2 in the merged GDS, so the chip must run the kit's antenna deck
+  (runs, Chip-level antenna trial of the block abstract; integration notes,
+  Views). The abstract gives each gate area on the pin's own layer and the
+  whole net's metal on each layer, where the layer on which the gate is
+  joined would be more exact.
 - The items still open from Release 1.1, below.
 
 ## Release 1.1
@@ -141,8 +149,8 @@ These stay open or weak:
 - Scan shift needs `aclk` equal to `clk`, so the chip must bypass its
   divider in shift.
 - The ECO's fallback for a full clock leaf was never exercised.
-- The abstract's antenna data has not been tried in a chip-level antenna
-  check.
+- The abstract's antenna data has been tried in a small chip top since
+  (Release 1.2, below).
 
 ## Release 1.0
 
@@ -288,6 +296,7 @@ The project needs these tools as installed on the build machine:
     make check-dropin    # the 150 MHz grade's abstracts against the 140 MHz grade's, after both sign-off runs
     make endpoint-classes GRADE=150 # failing setup endpoints by class, with sign-off's constraints
     make liberty-cross-check # the final layout timed with the platform's older Liberty, after sign-off
+    make antenna-trial   # the abstract in a small chip top: OpenROAD's antenna check and the kit's deck
     scripts/ci.sh        # the test command that CI runs
 
 Build results go to `build/`, which is not committed. `make signoff` writes
