@@ -207,6 +207,17 @@ are estimated from placement or global routing, as the column says.
      - 0
      - 0 (DRC deck)
      - 58.2% utilization
+   * - Release 1.2 run, four levels
+     - ``0df7287``, revision B with ``eco/rtl.patch``
+     - ``a5d1911``, clean clone, empty build folder, ``make signoff`` (140 MHz at 8 threads, 150 MHz at 7)
+     - GDS, full sign-off, own checks and views of all four levels, SIGNOFF PASS
+     - extracted
+     - 140: +0.139, B +0.137; 150: +0.080, B +0.082
+     - 0.00
+     - 140: +0.031, B +0.037; 150: +0.040, B +0.040
+     - 0
+     - 0 (DRC deck)
+     - 58.2% utilization
 
 Records
 -------

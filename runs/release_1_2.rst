@@ -3,33 +3,62 @@ Release 1.2
 
 Release 1.2 adds the 150 MHz grade (``clf150`` and ``clf150_revb``) and
 rebuilds the 140 MHz levels (``clf`` and ``clf_revb``), whose shared
-constraints and routed repair changed for the grade. All four levels were
-built in one build folder from the flow of commit ``e3cdeb7`` (RTL of
-``0df7287``): the 140 MHz grade at 8 threads and the 150 MHz grade at 7.
-Each revision was signed off with ``--record``, and all four gave SIGNOFF
-PASS. Every own check of the four levels passed. The sign-off record
-(``runs/signoff.csv``) holds the figures of these runs.
+constraints and routed repair changed for the grade. The RTL is that of
+``0df7287``. The release run, ``make signoff`` from a clean clone of
+``a5d1911`` with an empty build folder, built all four levels, the 140 MHz
+grade at 8 threads and the 150 MHz grade at 7 side by side, and each level
+gave SIGNOFF PASS. Every own check of the four levels passed, the views of
+all four were written, and ``make check-dropin`` passed on both revisions.
 
 .. image:: clf150_routed.png
    :width: 600
 
-How the build was run
----------------------
+Release run
+-----------
 
-The stages ran as ``make signoff-grade`` started them, with one change. Once
-both revision A sign-off runs were under way, the revision B runs were
-started beside them by hand, with the same command, to gain time. Running
-four sign-off runs and the power checks at once ran the machine out of
-memory, and the first ``clf_revb`` run was killed and run again. The first
-``clf150`` run failed its power and IR checks without running them, because
-the configuration named the full-load run ``test=workload`` while the
-grade's bench runs carry ``+period_ns=6.666``. The full-load run is now named
-by each level's configuration, and the run was repeated. The views of the
-150 MHz grade were written after the runs, revision A before revision B.
+The clone's build folder was empty, and ``make signoff`` ran with its
+default thread counts. It started at 07:32 and ended at 10:44 UTC, with exit
+status 0::
 
-This is not the fresh-clone release run that the release asks for. That
-run, ``make signoff`` from a clean clone with an empty build folder, has not
-been made (README, Release 1.2).
+    SIGNOFF PASS clf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS clf_revb: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS clf150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS clf150_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+Sign-off compared each level's figures with the record in
+``runs/signoff.csv``, which came from the Release 1.2 build below, and every
+figure of the four reports equals that build's to the last digit. The own
+checks (x-check, scan shift, utilization, clock insertion, idle power,
+TM2.bR spacing and bank enables) passed for each level, and no
+``=== check-... FAILED`` line is in either grade's log. The views' timing
+models passed ``scripts/view_corners.py`` (324 delay arcs, none out of
+corner order) at each level. The abstract, netlist, Liberty and SDC views
+of all four levels are byte for byte those of the Release 1.2 build.
+
+Commit ``a5d1911`` differs from the build's flow ``e3cdeb7`` in documents
+and in the views' corner check alone. ``make timing-report`` and ``make
+picture`` were run in the release clone after the release run, for the hold
+at the bank inputs and for the pictures (``clf_routed_1_2.png`` and
+``clf_revb_eco_1_2.png`` of revision A and B at 140 MHz, and
+``clf150_routed.png`` above, which is unchanged).
+
+Release 1.2 build
+-----------------
+
+Before the release run, the four levels were built in one working build
+folder from the flow of commit ``e3cdeb7``, at the same thread counts, and
+each revision was signed off with ``--record``. All four gave SIGNOFF PASS
+and every own check passed. The stages ran as ``make signoff-grade`` started
+them, with one change. Once both revision A sign-off runs were under way,
+the revision B runs were started beside them by hand, with the same
+command, to gain time. Running four sign-off runs and the power checks at
+once ran the machine out of memory, and the first ``clf_revb`` run was
+killed and run again. The first ``clf150`` run failed its power and IR
+checks without running them, because the configuration named the full-load
+run ``test=workload`` while the grade's bench runs carry
+``+period_ns=6.666``. The full-load run is now named by each level's
+configuration, and the run was repeated. The views of the 150 MHz grade
+were written after the runs, revision A before revision B.
 
 Changes
 -------
@@ -55,7 +84,8 @@ Changes
 Figures
 -------
 
-Revision A, sign-off figures and the own checks (slow corner unless named):
+The release run and the build gave the same figures. Revision A, sign-off
+figures and the own checks (slow corner unless named):
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +213,8 @@ the flow's setup repair at each stage of the grade is a functional one
 at global routing), and no flow report of the grade has a path from
 ``scan_en``.
 
-The drop-in comparison (``make check-dropin``) ran on the views of this
-build and passed for both revisions: the same size, 454 pins and 602 pin
+The drop-in comparison (``make check-dropin``) passed for both revisions,
+in the build and in the release run: the same size, 454 pins and 602 pin
 shapes, with no difference.
 
 The alignment window of the two clock pins (integration notes, Clocks)
@@ -192,7 +222,8 @@ narrowed at 140 MHz. ``aclk`` may now arrive at most 78 ps after its ``clk``
 edge (79 ps in revision B), against 146 ps in Release 1.1, and at most
 177 ps before it. At 150 MHz the window is 151 ps late and 191 ps early.
 Both limits are hold slacks at the fast corner between the clocks, read from
-the views' ``clock_alignment`` reports.
+the views' ``clock_alignment`` reports, which are the same in the release
+run.
 
 ``make liberty-cross-check`` timed revision A of both grades with the
 platform's older Liberty on the same layout and parasitics. At 140 MHz it
@@ -203,4 +234,4 @@ sign-off with the kit's Liberty. Revision B was not cross-checked.
 Not done
 --------
 
-- The fresh-clone release run of all four levels.
+- Revision B was not cross-checked with the platform's Liberty.

@@ -10,33 +10,27 @@ IHP SG13G2 at 140 MHz with nine 256 x 32 SRAM macros, and again at 150 MHz
 as a speed grade (`clf150`) on the same outline, pins and RTL. Revision B, a
 dead-crystal mask, follows as an ECO in both grades.
 
-![Routed block](runs/clf_routed.png)
+![Routed block](runs/clf_routed_1_2.png)
 
-The picture is the routed layout of revision A in the Release 1.1 run:
-banks 0 to 3 along the north edge, banks 7 to 4 along the south edge, bank 8
-on the east edge, crystal stream pins on the west edge, link pins on the
-east, and the TopMetal1 supply straps across the die.
+The picture is the routed layout of revision A at 140 MHz in the Release
+1.2 run: banks 0 to 3 along the north edge, banks 7 to 4 along the south
+edge, bank 8 on the east edge, crystal stream pins on the west edge, link
+pins on the east, and the TopMetal1 supply straps across the die.
 
 ## Status
 
-Release 1.2 (this commit) adds the 150 MHz grade. In one build folder, all
-four levels (`clf`, `clf_revb`, `clf150`, `clf150_revb`) were built from the
-flow of commit `e3cdeb7` and signed off with `--record`, and each gave
-SIGNOFF PASS. Every own check of the four passed, the views were written, and
+Release 1.2 is signed off. Its release run, `make signoff` from a clean
+clone of commit `a5d1911` with an empty build folder, built all four levels
+(`clf`, `clf_revb`, `clf150`, `clf150_revb`) and gave SIGNOFF PASS for each.
+Every own check of the four passed, the views of all four were written, and
 the grade's abstracts match the 140 MHz ones (`make check-dropin`). The
-140 MHz levels were rebuilt because their shared constraints and routed
-repair changed, and they pass with the figures in runs, Release 1.2.
-
-Release 1.2 is not yet signed off as a release: the run that the release
-asks for, `make signoff` from a clean clone with an empty build folder,
-building all four levels, has not been made. Its figures must match the
-record of this build. Release 1.1 (commit `bbb491c`, SIGNOFF PASS from a
-clean clone of `df55a21`) stays buildable from its commit.
-`signoff/pending` has no open row.
+figures equal the sign-off record, which came from an earlier build of the
+same flow (runs, Release 1.2). Release 1.1 (commit `bbb491c`) stays
+buildable from its commit. `signoff/pending` has no open row.
 
 ## Release 1.2
 
-The figures below come from the Release 1.2 build (runs, Release 1.2). The
+The figures below come from the Release 1.2 run (runs, Release 1.2). The
 RTL is that of the freeze. Both grades read the same constraint files,
 with the period as their one difference, and the same flow scripts, with the
 grade's settings in `flow/clf150.mk`.
@@ -63,12 +57,14 @@ The grade closes with these changes:
   its repair never chases them (design review DR-23), in both grades;
 - the slew repair after detailed routing uses only strong buffers and lifts
   the fanout bound, in both grades, after the 140 MHz rebuild failed with the
-  earlier repair (runs, Release 1.2).
+  earlier repair (runs, Release 1.2);
+- `make views` checks that the three timing models are in corner order on
+  every delay arc (`scripts/view_corners.py`), so that no view carries
+  another corner's delays.
 
 No clock leaf is skewed on purpose, no gate copy was added and the RTL is
 unchanged (DR-21, DR-22). These stay open or weak:
 
-- The fresh-clone release run of the four levels has not been made.
 - Setup at 150 MHz is +0.080 ns, and global routing reads the frame sum's
   adder paths 0.18 ns short, so detailed routing of the grade starts from
   -0.2 ns at global routing rather than -0.1 ns.
@@ -87,9 +83,9 @@ unchanged (DR-21, DR-22). These stay open or weak:
 
 ## Release 1.1
 
-The figures of this README and of `doc/` come from the Release 1.1 run, the
-clean clone of commit `fa75840` (repeated with the same figures from a clean
-clone of `df55a21`), unless a figure names another run. The
+The figures of this section come from the Release 1.1 run, the clean clone
+of commit `fa75840` (repeated with the same figures from a clean clone of
+`df55a21`), as do those of `doc/` that name no other run. The
 release rebuilds both revisions with the kit's standard-cell Liberty
 (revision 0.1.4) in the flow, the views and sign-off, with the RTL of
 `0df7287` and the same locked limits (runs, Release 1.1).
@@ -183,76 +179,76 @@ hold the block's 1.5% share of the static IR drop.
 
 Figures come from the run named beside them (see `runs/`). Timing is from
 sign-off with extracted parasitics, 5% derates and the specification's
-uncertainty. The tables of the 140 MHz grade give the Release 1.1 run. Its
-rebuild in the Release 1.2 build is compared with it in runs, Release 1.2.
+uncertainty. The Release 1.1 figures of the 140 MHz grade are compared with
+the Release 1.2 run in runs, Release 1.2.
 
 ### Revision A
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup, slow corner | 7.142 ns, slack >= 0 | +0.173 ns | Release 1.1 run |
-| hold, every corner | slack >= 0 | +0.026 ns fast, +0.120 ns slow; bank inputs +0.105 ns fast, +0.342 ns slow | Release 1.1 run, `make timing-report` for the banks |
-| AXI clock | 14.284 ns, synchronous with `clk` | met in every mode and corner | Release 1.1 run |
-| uncertainty, port budgets, derates, modes | as locked | sdc, constrained, exceptions and clocks pass in `func` and `shift`; port skew 0.239 ns | Release 1.1 run |
-| full scan, 8 chains | 8 chains | 8 chains of 831 or 832 flops, one lockup latch; shift simulation passes | Release 1.1 run, `scripts/scan_shift.sh` |
+| core clock, setup, slow corner | 7.142 ns, slack >= 0 | +0.139 ns | Release 1.2 run |
+| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.031 ns fast, +0.135 ns slow; bank inputs +0.098 ns fast, +0.329 ns slow | Release 1.2 run, `make timing-report` for the banks |
+| AXI clock | 14.284 ns, synchronous with `clk` | met in every mode and corner | Release 1.2 run |
+| uncertainty, port budgets, derates, modes | as locked | sdc, constrained, exceptions and clocks pass in `func` and `shift`; port skew 0.194 ns | Release 1.2 run |
+| full scan, 8 chains | 8 chains | 8 chains of 831 or 832 flops, one lockup latch; shift simulation passes | Release 1.2 run, `scripts/scan_shift.sh` |
 | clock gating throughout | region and register gates | 26 region gates in RTL and 80 fine gates from synthesis, both cloned in the tree | Release 1.1 run |
-| outline | about 1.5:1, 50% | 1.52, 49.7% at the floorplan, 53.8% placed, 58.2% routed | Release 1.1 run |
+| outline | about 1.5:1, 50% | 1.52, 49.7% at the floorplan, 53.8% placed, 58.2% routed | Release 1.2 run |
 | pins by side, layers, macro orientation | as required | passes | `make check-floorplan` |
-| static IR drop | 3% per rail, block share 1.5% | 0.049% (0.58 mV) with feeds at the chip's strap crossings | Release 1.1 run |
-| DRC, LVS | clean | clean (SRAMs as the kit's black boxes) | Release 1.1 run |
-| clock insertion delay | 2.7 ns | 2.483 ns slow; clock-pin slew 115.7 ps against 150 ps at the typical corner; 0.590 ns between registers | Release 1.1 run, `scripts/clock_insertion.sh` |
-| idle power | 15% of full load | 13.63% (4.46 mW over 32.70 mW) | Release 1.1 run, `scripts/idle_power.sh` |
-| full-load power | | 34.2 mW over the workload stream | Release 1.1 run |
-| latency | 15 cycles | 13 | Release 1.1 run, bench workload |
-| frame interval | 32 cycles | 32 | Release 1.1 run, bench workload |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS from a clean clone of `df55a21`, with the record renewed from the Release 1.1 run | Release 1.1 run and its repeat |
+| static IR drop | 3% per rail, block share 1.5% | 0.065% (0.77 mV) with feeds at the chip's strap crossings | Release 1.2 run |
+| DRC, LVS | clean | clean (SRAMs as the kit's black boxes) | Release 1.2 run |
+| clock insertion delay | 2.7 ns | 2.384 ns slow; clock-pin slew 107.1 ps against 135 ps (limit 150 ps) at the typical corner; 0.555 ns between registers | Release 1.2 run, `scripts/clock_insertion.sh` |
+| idle power | 15% of full load | 13.35% (4.36 mW over 32.64 mW) | Release 1.2 run, `scripts/idle_power.sh` |
+| full-load power | | 34.1 mW over the workload stream | Release 1.2 run |
+| latency | 15 cycles | 13 | Release 1.2 run, bench workload |
+| frame interval | 32 cycles | 32 | Release 1.2 run, bench workload |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS from a clean clone of `a5d1911` | Release 1.2 run |
 
 ### Revision B
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, slow corner | slack >= 0 | +0.174 ns | Release 1.1 run |
-| hold, every corner | slack >= 0 | +0.028 ns fast; bank inputs +0.105 ns fast | Release 1.1 run, `make timing-report VARIANT=revb` for the banks |
-| frozen clock tree, macros, pins | unchanged | frozen check passes, 8 new clock sinks allowed | Release 1.1 run |
-| cells added or moved | 400 | 38 added, 0 moved, 78 nets routed again | Release 1.1 run, `eco_cells` |
-| new flops on existing leaves and chains | as required | 8 flops on the window flags' leaves, chains of 831 to 834 | Release 1.1 run, ECO log, `scripts/scan_shift.sh` |
-| equivalence with the revision B RTL | | passes | Release 1.1 run |
-| clock insertion delay | 2.7 ns | 2.481 ns slow | Release 1.1 run, `scripts/clock_insertion.sh` |
-| idle power | 15% of full load | 13.66% (4.46 mW over 32.61 mW) | Release 1.1 run, `scripts/idle_power.sh` |
-| full-load power | | 34.1 mW | Release 1.1 run |
-| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.049% | Release 1.1 run |
-| latency, frame interval | 15, 32 cycles | 13, 32 | Release 1.1 run, bench workload |
-| sign-off | SIGNOFF PASS | as revision A | Release 1.1 run |
+| setup, slow corner | slack >= 0 | +0.137 ns | Release 1.2 run |
+| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.037 ns fast, +0.135 ns slow; bank inputs +0.099 ns fast, +0.331 ns slow | Release 1.2 run, `make timing-report VARIANT=revb` for the banks |
+| frozen clock tree, macros, pins | unchanged | frozen check passes, 8 new clock sinks allowed | Release 1.2 run |
+| cells added or moved | 400 | 39 added, 0 moved, 92 nets routed again | Release 1.2 run, `eco_cells` |
+| new flops on existing leaves and chains | as required | 8 flops on the window flags' leaves, chains of 831 to 835 | Release 1.2 run, ECO log, `scripts/scan_shift.sh` |
+| equivalence with the revision B RTL | | passes | Release 1.2 run |
+| clock insertion delay | 2.7 ns | 2.385 ns slow | Release 1.2 run, `scripts/clock_insertion.sh` |
+| idle power | 15% of full load | 13.39% (4.36 mW over 32.55 mW) | Release 1.2 run, `scripts/idle_power.sh` |
+| full-load power | | 34.0 mW | Release 1.2 run |
+| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.064% | Release 1.2 run |
+| latency, frame interval | 15, 32 cycles | 13, 32 | Release 1.2 run, bench workload |
+| sign-off | SIGNOFF PASS | as revision A | Release 1.2 run |
 
 ### 150 MHz grade, revision A (`clf150`)
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup, slow corner | 6.666 ns, slack >= 0 | +0.080 ns | Release 1.2 build |
-| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.040 ns fast, +0.147 ns slow; bank inputs +0.068 ns fast, +0.248 ns slow | Release 1.2 build, `make timing-report GRADE=150` for the banks |
-| AXI clock | 13.332 ns, synchronous with `clk` | met in every mode and corner | Release 1.2 build |
-| uncertainty, port budgets, derates, modes | as at 140 MHz | sdc, constrained, exceptions and clocks pass in `func` and `shift`; port skew 0.200 ns | Release 1.2 build |
-| full scan, 8 chains | 8 chains | 6,650 flops on 8 chains; shift simulation passes | Release 1.2 build, `scripts/scan_shift.sh` |
+| core clock, setup, slow corner | 6.666 ns, slack >= 0 | +0.080 ns | Release 1.2 run |
+| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.040 ns fast, +0.147 ns slow; bank inputs +0.068 ns fast, +0.248 ns slow | Release 1.2 run, `make timing-report GRADE=150` for the banks |
+| AXI clock | 13.332 ns, synchronous with `clk` | met in every mode and corner | Release 1.2 run |
+| uncertainty, port budgets, derates, modes | as at 140 MHz | sdc, constrained, exceptions and clocks pass in `func` and `shift`; port skew 0.200 ns | Release 1.2 run |
+| full scan, 8 chains | 8 chains | 6,650 flops on 8 chains; shift simulation passes | Release 1.2 run, `scripts/scan_shift.sh` |
 | outline, pins, layers, supply straps | equal to `clf` | abstract equal to `clf`'s in size, pins, layers and shapes | `make check-dropin` |
-| static IR drop | block share 1.5% | 0.052% | Release 1.2 build |
-| DRC, LVS | clean | clean | Release 1.2 build |
-| clock insertion delay | 2.7 ns | 2.441 ns slow; clock-pin slew 120.1 ps against 135 ps (limit 150 ps) at the typical corner; 0.539 ns between registers | Release 1.2 build, `scripts/clock_insertion.sh` |
-| idle power | 15% of full load | 13.53% (4.72 mW over 34.90 mW) | Release 1.2 build, `scripts/idle_power.sh` |
-| latency, frame interval | 15, 32 cycles | 13, 32 | Release 1.2 build, bench workload at 6.666 ns |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`; fresh-clone run not made | Release 1.2 build |
+| static IR drop | block share 1.5% | 0.052% | Release 1.2 run |
+| DRC, LVS | clean | clean | Release 1.2 run |
+| clock insertion delay | 2.7 ns | 2.441 ns slow; clock-pin slew 120.1 ps against 135 ps (limit 150 ps) at the typical corner; 0.539 ns between registers | Release 1.2 run, `scripts/clock_insertion.sh` |
+| idle power | 15% of full load | 13.53% (4.72 mW over 34.90 mW) | Release 1.2 run, `scripts/idle_power.sh` |
+| latency, frame interval | 15, 32 cycles | 13, 32 | Release 1.2 run, bench workload at 6.666 ns |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS from a clean clone of `a5d1911` | Release 1.2 run |
 
 ### 150 MHz grade, revision B (`clf150_revb`)
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, slow corner | slack >= 0 | +0.082 ns | Release 1.2 build |
-| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.040 ns fast, +0.147 ns slow; bank inputs +0.068 ns fast, +0.247 ns slow | Release 1.2 build, `make timing-report GRADE=150 VARIANT=revb` for the banks |
-| frozen clock tree, macros, pins | unchanged | frozen check passes, 8 new clock sinks allowed | Release 1.2 build |
-| cells added or moved | 400 | 37 added, 0 moved | Release 1.2 build, `eco_cells` |
-| clock insertion delay | 2.7 ns | 2.441 ns slow; clock-pin slew 120.1 ps | Release 1.2 build |
-| idle power | 15% of full load | 13.57% (4.72 mW over 34.81 mW) | Release 1.2 build, `scripts/idle_power.sh` |
-| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.052% | Release 1.2 build |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`; fresh-clone run not made | Release 1.2 build |
+| setup, slow corner | slack >= 0 | +0.082 ns | Release 1.2 run |
+| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.040 ns fast, +0.147 ns slow; bank inputs +0.068 ns fast, +0.247 ns slow | Release 1.2 run, `make timing-report GRADE=150 VARIANT=revb` for the banks |
+| frozen clock tree, macros, pins | unchanged | frozen check passes, 8 new clock sinks allowed | Release 1.2 run |
+| cells added or moved | 400 | 37 added, 0 moved, 100 nets routed again | Release 1.2 run, `eco_cells` |
+| clock insertion delay | 2.7 ns | 2.441 ns slow; clock-pin slew 120.1 ps | Release 1.2 run |
+| idle power | 15% of full load | 13.57% (4.72 mW over 34.81 mW) | Release 1.2 run, `scripts/idle_power.sh` |
+| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.052% | Release 1.2 run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS from a clean clone of `a5d1911` | Release 1.2 run |
 
 ## Tools
 
