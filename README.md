@@ -78,7 +78,9 @@ unchanged (DR-21, DR-22). These stay open or weak:
   (runs, Chip-level antenna trial of the block abstract; integration notes,
   Views). The abstract gives each gate area on the pin's own layer and the
   whole net's metal on each layer, where the layer on which the gate is
-  joined would be more exact.
+  joined would be more exact. An antenna diode beside each block input would
+  free the chip from the block's metal, but it changes the layout of all
+  four levels, and it was not made in this release.
 - The items still open from Release 1.1, below.
 
 ## Release 1.1
