@@ -229,9 +229,15 @@ run.
 platform's older Liberty on the same layout and parasitics. At 140 MHz it
 reads +0.304 ns of setup at the slow corner and +0.062 ns of hold at the
 fast corner, and at 150 MHz +0.139 and +0.065 ns, in both cases better than
-sign-off with the kit's Liberty. Revision B was not cross-checked.
+sign-off with the kit's Liberty. Revision B, cross-checked in the release
+clone after the release run, reads +0.303 and +0.062 ns at 140 MHz and
++0.139 and +0.065 ns at 150 MHz.
 
 Not done
 --------
 
-- Revision B was not cross-checked with the platform's Liberty.
+The release run does not run ``make timing-report``, ``make
+liberty-cross-check`` or ``make antenna-trial``. The first two were run in
+the release clone afterwards, and the antenna trial on the abstract of the
+earlier build, which is byte for byte the release run's (runs, Chip-level
+antenna trial of the block abstract).
