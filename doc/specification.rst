@@ -232,11 +232,11 @@ that cycle make no room, and the records beyond the free entries (the newest)
 are dropped. At most one sum leaves a cycle, and a frame's sum can leave in
 the same cycle as the next frame's first records.
 
-At N = 4 no stream of the testbench fills the seed queue beyond four seeds or
-brings a row while an earlier frame's end waits, and a bounded model check of
-56 cycles found none either (an unbounded proof did not finish). Every drop
-then comes from the record FIFO, and the seed queue's drop rules above, which
-serve smaller N (Classification capacity), are not exercised at N = 4.
+At N = 4 the seed queue holds at most four seeds, and a row never arrives
+while an earlier frame's end waits. A proof on the RTL covers every input
+stream (runs, Seed queue proof). Every drop then comes from the record FIFO,
+and the seed queue's drop rules above, which serve smaller N (Classification
+capacity), are never used at N = 4.
 
 Frame context and settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

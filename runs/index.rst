@@ -242,3 +242,4 @@ Records
    clf150_first_build
    release_1_2
    chip_antenna_trial
+   seed_queue_proof

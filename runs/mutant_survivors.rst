@@ -54,7 +54,9 @@ Each remaining survivor was simulated against the unchanged design over all
   power only.
 * Seed 2's 105 changes the frame-end term of the seed queue's bypass. At
   N = 4 no stream reaches it, and a bounded model check of 56 cycles found no
-  case (an unbounded proof did not finish in 30 minutes).
+  case (an unbounded proof did not finish in 30 minutes). A later proof
+  shows that the term never decides the bypass at N = 4 (runs, Seed queue
+  proof).
 
 The new exact-timing check also catches two hand-made changes of the bypass
 condition that the old bench passed, in which every row goes through the seed

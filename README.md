@@ -142,8 +142,10 @@ These stay open or weak:
   technology LEF (runs, Standard-cell views of the platform and the kit).
 - Three mutants survive at the default draw beyond those that the bank
   check catches (runs, Surviving mutants).
-- At N = 4 no stream reaches the seed queue's frame-end bypass or its drop
-  rules. A bounded check found none, and an unbounded proof did not finish.
+- At N = 4 the seed queue's drop rules and the frame-end term of its bypass
+  are never used, which a proof on the RTL now shows for every input stream
+  (runs, Seed queue proof, `make formal`). They serve smaller N, and no
+  test can reach them at this size.
 - Scan shift needs `aclk` equal to `clk`, so the chip must bypass its
   divider in shift.
 - The ECO's fallback for a full clock leaf was never exercised.
@@ -294,6 +296,7 @@ The project needs these tools as installed on the build machine:
     make check-dropin    # the 150 MHz grade's abstracts against the 140 MHz grade's, after both sign-off runs
     make endpoint-classes GRADE=150 # failing setup endpoints by class, with sign-off's constraints
     make liberty-cross-check # the final layout timed with the platform's older Liberty, after sign-off
+    make formal          # the seed queue's proofs on the RTL (SymbiYosys)
     make antenna-trial   # the abstract in a small chip top: OpenROAD's antenna check and the kit's deck
     scripts/ci.sh        # the test command that CI runs
 
