@@ -263,6 +263,7 @@ The project needs these tools as installed on the build machine:
 - OpenROAD-flow-scripts with OpenROAD and the `ihp-sg13g2` platform
   (`$FLOW_HOME`), and the IHP SG13G2 kit with its SRAM macros (`$PDK_ROOT`).
 - Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Python 3 and GNU patch.
+- SymbiYosys with yosys-abc and Yices, for `make formal` only.
 
 ## Layout of the repository
 
@@ -277,6 +278,7 @@ The project needs these tools as installed on the build machine:
 | `flow/` | the flow's settings and Tcl hooks (floorplan, macros, pins, grid, scan, clock, revision B's ECO), and the 150 MHz grade's settings |
 | `scripts/` | the project's own checks and the CI script |
 | `tests/cases/` | bad inputs that each own check must fail on |
+| `formal/` | proofs on the RTL of the seed queue at N = 4 |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and records of the runs that decided something |
