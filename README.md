@@ -145,7 +145,9 @@ These stay open or weak:
 - At N = 4 the seed queue's drop rules and the frame-end term of its bypass
   are never used, which a proof on the RTL now shows for every input stream
   (runs, Seed queue proof, `make formal`). They serve smaller N, and no
-  test can reach them at this size.
+  test can reach them at this size. The proof's harnesses join the units
+  as `clf` does, which was checked by reading only, and it covers neither
+  scan shift nor the netlists.
 - Scan shift needs `aclk` equal to `clk`, so the chip must bypass its
   divider in shift.
 - The ECO's fallback for a full clock leaf was never exercised.
