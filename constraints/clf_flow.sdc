@@ -9,9 +9,9 @@ source constraints/clf_func.sdc
 set_max_transition 0.4 [current_design]
 
 # test pins
-# scan_en is held low in functional operation and changes only in shift,
-# where sign-off times it at the 40 ns shift period. test_mode is held in
-# both modes. Their setup is bounded by the shift period here, so that
-# repair does not chase them within a functional period; their hold is
-# still timed and repaired.
+# scan_en is held low in functional operation and changes only in scan
+# test, where sign-off times it at the 40 ns scan period (mode shift).
+# test_mode is held in both modes. Their setup is bounded by the scan
+# period here, so that repair does not chase them within a functional
+# period; their hold is still timed and repaired.
 set_max_delay 40.0 -from [get_ports {scan_en test_mode}]

@@ -59,9 +59,10 @@ set_output_delay {*}$axi -max 5.7 [get_ports {s_axi_awready s_axi_wready s_axi_b
 set_output_delay {*}$axi -min 0.0 [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
 
 # resets
-# rst_n and aresetn are asynchronous and feed only two-flop reset
-# synchronizers, whose first stage may go metastable by design. The wire to
-# them is bounded to one core period, and hold is not checked because the
-# second stage resolves a capture in either cycle.
+# rst_n and aresetn are asynchronous. Each feeds a two-flop reset
+# synchronizer, whose first stage may go metastable by design, and aresetn
+# also clears the AXI response flops, whose next value stays 0 until its
+# synchronizer releases. The wires are bounded to one core period, and hold
+# is not checked because a capture in either cycle gives the same result.
 set_max_delay $::clf_period -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]

@@ -7,7 +7,7 @@ if {![info exists ::clf_period]} {
 }
 
 # clocks
-# Shift runs both trees at 25 MHz in phase.
+# Scan test runs both trees at 25 MHz in phase, for shift and capture alike.
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name aclk -period 40.0 [get_ports aclk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
@@ -16,9 +16,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 source constraints/clf_electrical.sdc
 
 # test pins
-# Shift holds scan_en high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-# test_mode routes both resets around their synchronizers in shift.
+# scan_en is left free, so that its paths to the scan flops, the clock gates
+# and the scan_out gates are timed together with shift and capture.
+# test_mode routes both resets around their synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
 source /opt/signoff/sdc.tcl

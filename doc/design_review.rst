@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each looking for one kind of failure (ordinary
 operation, limits and errors, budgets). A second review of the plan added the
 cases DR-11 to DR-15, a review of the revision B plan added DR-16 to
-DR-20, and a review of the 150 MHz grade's budgets added DR-21 to DR-23. Each row gives the failing case, its severity, the fix
+DR-20, a review of the 150 MHz grade's budgets added DR-21 to DR-23, and a
+review of the change to the AXI port's resets added DR-24 to DR-30. Each row
+gives the failing case, its severity, the fix
 that the specification carries, and the test or run that covers it. Bench runs
 are named by their plusargs.
 
@@ -105,8 +107,11 @@ are named by their plusargs.
        during the reset.
      - high
      - The AXI side keeps its accepted requests through a core reset and
-       answers them SLVERR. All three readies stay low during either reset.
-     - ``test=reset_core``
+       answers them SLVERR. All three readies stay low during either reset,
+       and the core reset acts only at the ``clk`` edge after the AXI side
+       has dropped them.
+     - ``test=reset_core``, with a request offered at every ``clk`` cycle
+       around the fall of ``rst_n`` at both ``aclk`` phases
    * - DR-12
      - A one-bit frame tag assigns records of a complete frame to the wrong
        frame after a short frame.
@@ -132,8 +137,13 @@ are named by their plusargs.
        arbitrary time, so the core can execute a stale or partial request.
      - high
      - Internal resets are asserted by clocked flops, and the receiving side
-       is blocked before the sender's toggle and payload are cleared.
-     - ``test=reset_axi`` (no register changes to an unwritten value)
+       is blocked before the sender's toggle and payload are cleared. The
+       response outputs, which ``aresetn`` clears directly, have answered
+       flags of their own on the synchronized reset, so an answered write is
+       never issued again.
+     - ``test=reset_axi`` (no register changes to an unwritten value, no
+       response valid while ``aresetn`` is low, and a counter clear answered
+       before the reset is not executed again)
    * - DR-16
      - The revision B flop on a read register's leaf keeps the previous
        word's spare bit when the lane's next crystal has zero energy, because
@@ -217,8 +227,78 @@ are named by their plusargs.
      - medium
      - The flow bounds ``scan_en`` and ``test_mode`` by the 40 ns shift
        period (``constraints/clf_flow.sdc``, with its reason), and their hold
-       is still repaired. Both grades read this constraint.
-     - the first timing of the Release 1.1 layout at 6.666 ns (runs, Release
-       1.1 layout at 150 MHz), and the flow's worst endpoint at each stage of
-       the grade, which is a functional one
+       is still repaired. Both grades read this constraint. Sign-off's mode
+       ``shift`` leaves ``scan_en`` free, so its paths are timed there.
+     - the mode ``shift`` of every sign-off run from Release 1.3 on, the
+       first timing of the Release 1.1 layout at 6.666 ns (runs, Release 1.1
+       layout at 150 MHz), and the flow's worst endpoint at each stage of the
+       grade, which is a functional one
+   * - DR-24
+     - With a late core synchronizer the stated edges are wrong: with
+       ``aclk`` rising with the first ``clk`` edge the core reset acts at the
+       sixth edge, not the fifth, and with ``aclk`` rising with the second
+       it still acts at the fifth.
+     - medium
+     - The Interface document (Resets) counts each step from the core's
+       link reset and gives both phases, nominal and late.
+     - ``test=reset_core`` at both phases for the nominal edges. The late
+       case is not simulated, because the bench has no metastability model.
+   * - DR-25
+     - The Resets table answers every accepted request on a core reset, the
+       text only complete ones, so a write with only AW taken would get
+       SLVERR before its W, which AXI forbids.
+     - medium
+     - Only complete requests are answered, and a request complete at or
+       before the edge at which the readies fall is answered at that edge or
+       the next.
+     - ``test=reset_core``, exactly one response for every accepted request
+       offered around the fall of ``rst_n``
+   * - DR-26
+     - An ``aresetn`` pulse shorter than its minimum, which the synchronizer
+       misses, clears a waiting response while the slave still waits for its
+       handshake, so that channel stays busy until the next reset.
+     - medium
+     - None in the RTL. The Interface document requires ``aresetn`` free of
+       glitches and at least 4 ``aclk`` cycles long. A response presented
+       again from the answered flags would carry a cleared response code and
+       read data.
+     - none; a pulse below the minimum is outside the interface
+   * - DR-27
+     - The release of the link reset exchange and the end of the core reset
+       are not given, nor when the SLVERR of a core reset comes or whether a
+       sum leaving before the core reset acts is sent.
+     - low
+     - The Interface document (Resets) gives the end of the core reset for
+       either release order, the edge of the SLVERR and the last sum sent.
+     - ``test=reset_core``, the edge of each SLVERR and every sum due before
+       the core reset acts. The end of the core reset is checked only as the
+       end of the window without handshakes.
+   * - DR-28
+     - After ``aresetn`` falls the readies stay high for two or three
+       ``aclk`` edges, so a handshake there is taken and then dropped.
+     - low
+     - None in the RTL. AXI requires the master to hold its valids low
+       during reset, and the Interface document says so.
+     - none
+   * - DR-29
+     - The new path from ``aresetn`` to the clear pins of the response flops
+       has no stated timing, and the minimum input delay of ``scan_en`` in
+       ``shift`` is not given.
+     - low
+     - None needed. Both SDC modes bound every path from the reset pins to
+       one core period with a written reason, and the shift inputs keep a
+       minimum delay of 0 counted from the mean clock arrival, so their hold
+       is repaired by the flow.
+     - the sdc, constrained and exceptions checks and hold in ``shift`` of
+       the Release 1.3 run
+   * - DR-30
+     - From a random start in which the AXI side's link reset and a ready
+       are both high, ``rst_n`` alone makes the core reset act at the third
+       edge while the ready still takes a transfer at the fourth.
+     - low
+     - None. Such a state is not reachable, because the AXI side drops its
+       readies at the edge at which it raises its link reset, and a reset
+       alone leaves the other domain in a reachable state. Random start
+       states are used where both resets are applied.
+     - none
 

@@ -254,13 +254,16 @@ Resets
 
 ``rst_n`` (core) and ``aresetn`` (AXI side) are active low and may be
 asserted and released at any time, without regard to either clock. Each pin
-feeds only a two-flop synchronizer in its own clock domain, and the reset
-acts inside only after that synchronizer, so both clocks must run while
-either reset is asserted. Each must stay low for at least its minimum time,
-given in the Interface document (Resets). The wire from each reset pin to its
-synchronizer is bounded to one ``clk`` period inside the block, and the pins
-carry no hold check. In test mode both resets bypass their synchronizers and
-must change only while the clocks are stopped.
+feeds a two-flop synchronizer in its own clock domain, and the reset acts
+inside only after that synchronizer, so both clocks must run while either
+reset is asserted. The exception is ``aresetn``, which also clears
+``s_axi_bvalid``, ``s_axi_rvalid`` and their response and data outputs
+directly, as AXI requires. A core reset acts two or three ``clk`` cycles
+after its synchronizer, once the AXI port is closed (Interface document,
+Resets). Each pin must stay low for at least its minimum time, given there.
+The wires from the reset pins are bounded to one ``clk`` period inside the
+block, and the pins carry no hold check. In test mode both resets bypass
+their synchronizers and must change only while the clocks are stopped.
 
 Port timing
 -----------
@@ -283,8 +286,10 @@ and chain 7 passes from the ``clk`` tree to the ``aclk`` tree through the one
 lockup latch. Revision B's chains hold 831 to 834 flops (Revision B).
 ``scan_en`` selects shift and opens
 every clock gate, and ``test_mode`` makes the resets bypass their
-synchronizers. Shift runs at 25 MHz (40 ns) on both clocks in phase, with
-10 ns of each period outside the block on every scan and functional port.
+synchronizers. Shift and capture run at 25 MHz (40 ns) on both clocks in
+phase, with 10 ns of each period outside the block on every scan and
+functional port, ``scan_en`` included. The sign-off mode ``shift`` and its
+SDC view time both with ``scan_en`` free.
 Each ``scan_out`` bit is gated by ``scan_en``, so it is 0 outside shift. In
 functional operation ``scan_en`` and ``test_mode`` must be held low.
 

@@ -156,12 +156,12 @@ ignored.
      - bits 7:0, number that the next accepted frame will get
    * - 0x3014
      - ``ABORT_COUNT``
-     - rc
+     - ro, write clears
      - 0
      - bits 15:0, aborted frames, saturating at 0xFFFF
    * - 0x3018
      - ``DROP_COUNT``
-     - rc
+     - ro, write clears
      - 0
      - bits 15:0, dropped clusters, saturating at 0xFFFF
 
@@ -171,11 +171,16 @@ strobe bit set. ``STATUS.PENDING`` reads 1 only while frames in flight still
 use the working copy that the update must go to, since the load follows one
 ``clk`` cycle after the last of them has sent its sum (one cycle after the
 write when none is in flight). ``STATUS.IDLE`` rises two ``clk`` cycles after
-``CTRL.RUN`` is cleared or the last frame's sum leaves, whichever is later,
+``CTRL.RUN`` is cleared or the last frame's sum is on the link pins,
+whichever is later,
 and falls in the cycle after ``CTRL.RUN`` is set. A write to a register
 changes only the bytes whose ``wstrb`` bit is set. A write to ``STATUS`` or
 ``FRAME_COUNT`` is ignored and answered OKAY. A write to ``ABORT_COUNT`` or
-``DROP_COUNT`` clears it, whatever the data and strobes. Any other address
+``DROP_COUNT`` clears it, whatever the data and strobes, and a read does
+not. ``ABORT_COUNT`` counts an aborted frame at the second ``clk`` edge
+after the cycle that aborts it (specification, Frame control).
+``DROP_COUNT`` counts a dropped cluster no later than the ``clk`` edge that
+ends the cycle in which its frame's sum is on the link pins. Any other address
 (0x2400 to 0x2FFF, 0x301C to 0x3FFF) is answered SLVERR, reads return 0 and
 nothing changes.
 
@@ -192,9 +197,12 @@ clear unless the crystal is meant to be masked.
 AXI behaviour
 -------------
 
-The slave holds at most one write and one read. ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are high while the slave can take that
-channel. AW and W of a write may come in either order or together. A write
+The slave holds at most one write and one read. A write is held from the
+handshake of its first channel to its B handshake, and a read from its AR
+handshake to its R handshake. ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` are high while the slave can take that channel, and the
+ready of a channel is high again from the ``aclk`` edge of the response
+handshake that frees it. AW and W of a write may come in either order or together. A write
 executes once both are taken, and a read once AR is taken. When a write and a
 read are both waiting, the one that became complete first executes first, and
 the write first when both became complete in the same ``aclk`` cycle. Each
@@ -222,7 +230,7 @@ Resets
      - Core registers, counters, frame number, settings copies and the data
        path are cleared. Frames in progress or in flight are lost and send no
        sum. Bank contents are kept. ``s_axi_awready``, ``s_axi_wready`` and
-       ``s_axi_arready`` are low. Every accepted request that has no response
+       ``s_axi_arready`` are low. Every complete request that has no response
        yet is answered SLVERR (read data 0); a bank write answered so may or
        may not have been done.
    * - ``aresetn`` alone
@@ -237,17 +245,43 @@ Resets
 
 Internal resets are asserted and released by clocked flops, so both clocks
 must run during a reset, and a reset acts only after its synchronizer.
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at the second
-``aclk`` edge after either reset pin falls (the third if the synchronizer goes
-metastable), stay low while either reset is active, and rise within 8 ``aclk``
-cycles after both pins are high (9 when a synchronizer resolves late).
-``s_axi_bvalid`` and ``s_axi_rvalid`` clear at the same edge after
-``aresetn`` falls. A transfer taken before that edge is answered SLVERR on a
-core reset, and not at all on an AXI reset. A response that rises between the
-fall of ``rst_n`` and that edge may be OKAY or SLVERR. A register write
-answered SLVERR leaves the register at its reset value. On a core
-reset only complete requests are answered SLVERR. A write of which only AW or
-only W had been taken waits and is executed normally after the reset. After
+``s_axi_bvalid`` and ``s_axi_rvalid`` are the exception: ``aresetn`` clears
+them, with ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata``, as soon as it
+falls, and they stay 0 while it is low. ``aresetn`` must be free of glitches,
+because a pulse shorter than its minimum can clear a response that the slave
+still waits to hand over, and the channel then stays busy until the next
+reset. On an AXI reset the readies fall at the second ``aclk`` edge after
+``aresetn`` falls (the third if the synchronizer goes metastable), and AXI
+requires the master to hold its valids low from the fall of ``aresetn``.
+
+A core reset is counted in ``clk`` edges after the fall of ``rst_n``. The
+core's synchronizer raises its link reset after the second edge (the third
+if it resolves late). The AXI side answers at the next ``aclk`` edge by
+raising its own link reset and dropping ``s_axi_awready``, ``s_axi_wready``
+and ``s_axi_arready``, and the core reset acts at the next ``clk`` edge, so
+the AXI port takes no transfer once the core is in reset. With ``aclk``
+rising with the first edge after the fall, the readies fall at the third
+edge and the core reset acts at the fourth (the fifth and sixth when late).
+With ``aclk`` rising with the second edge, they fall at the fourth edge and
+the core reset acts at the fifth, late or not. When the AXI side is already
+in reset, its readies are low and the core reset acts at the third edge (the
+fourth when late). The core runs until that edge. A sum that is on the link
+pins before it is sent, and records still queued and frames in progress or
+in flight at it are lost.
+
+A request that is complete at or before the edge at which the readies fall
+is answered SLVERR at that edge, or at the next ``aclk`` edge if it completes
+at that edge, and not at all on an AXI reset. A response that rises before
+the readies fall may be OKAY or SLVERR. A register write answered SLVERR
+leaves the register at its reset value. A write of which only AW or only W
+had been taken waits and is executed normally after the reset.
+
+The core reset ends at the second ``clk`` edge after its synchronizer
+releases (the fourth after ``rst_n`` rises, the fifth when late). When
+``aresetn`` is released later, the core reset ends at the first ``clk`` edge
+after the third ``aclk`` edge after ``aresetn`` rises (the fourth when late).
+The readies rise within 8 ``aclk`` cycles after both pins are high (9 when a
+synchronizer resolves late). After
 ``rst_n`` rises, ``CTRL.RUN`` is 0, so no frame is accepted until it is set.
 
 Requests that meet
@@ -276,7 +310,8 @@ Requests that meet
    * - full seed queue or record FIFO
      - the new cluster is dropped, queued records are kept
    * - ``rst_n`` during an AXI transfer
-     - SLVERR for the transfer (resets above)
+     - SLVERR for a complete request without a response, OKAY or SLVERR for
+       one answered before the readies fall (resets above)
    * - ``aresetn`` during an AXI transfer
      - no response; at most the request already taken by the core takes
        effect

@@ -70,7 +70,10 @@ An aborted frame that had v valid cycles has ``v/2`` complete rows (rounded
 down). It is processed as a map whose later rows, including a half-received
 row, are zero. Clusters whose seeds lie in its complete rows are classified
 and sent as usual. Its sum is sent with the abort flag, and ``ABORT_COUNT``
-counts it. Its rows are never neighbours of the next frame's rows.
+counts it. At N = 4 with no seeds queued, the sum is on the link pins at most
+13 cycles after the cycle that aborts the frame (the next frame's start or
+the last of the 64 idle cycles), counted as the latency is (Pipeline and
+latency). Its rows are never neighbours of the next frame's rows.
 
 ``CTRL.RUN`` is sampled by the frame start. A frame in flight when
 ``CTRL.RUN`` is cleared completes normally. ``STATUS.IDLE`` is 1 when
@@ -217,16 +220,22 @@ Queues and drops
 
 Seeds wait in a seed queue ahead of the classifiers, and records in a 16-entry
 record FIFO ahead of the link. Both hold the whole backlog of every legal
-stream of complete frames, so no cluster of such a stream is ever dropped. A
-stream of short (aborted) frames can fill either one. A cluster that finds the
+stream of complete frames that starts with both empty, so no cluster of such
+a stream is ever dropped. A stream of short (aborted) frames can fill either
+one. The link drains two records a cycle, which equals the largest cluster
+rate, so a backlog left by short frames lasts while dense complete frames
+follow, and clusters of those complete frames can be dropped until it has
+drained. A cluster that finds the
 seed queue or the record FIFO full is dropped. Its record is not sent, its
 cluster sum is not added to the frame sum, ``DROP_COUNT`` counts it and its
 frame's sum carries the drop flag. A drop never disturbs records already
 queued.
 
-The seed queue holds whole rows. A row with seeds joins it only while no
-earlier frame's end is still waiting there, otherwise its seeds are dropped.
-Where only part of a row fits, the newest seeds (highest columns) are dropped.
+The seed queue holds whole rows, two for N below 4 and one for N = 4 to 6,
+whatever their seed counts. A row that cannot go straight to the classifiers
+joins the queue only while an entry is free and no earlier frame's end is
+still waiting there. Otherwise the row is dropped with all of its seeds. The
+rest of a row that starts in the classifiers always fits.
 The record FIFO counts its free entries at the start of a cycle, so reads in
 that cycle make no room, and the records beyond the free entries (the newest)
 are dropped. At most one sum leaves a cycle, and a frame's sum can leave in
@@ -262,7 +271,8 @@ Classification capacity
 -----------------------
 
 The classifiers share one background word a cycle, so they take the seeds of
-one row together. With N units a row of a seeds takes ``ceil(a/N)`` cycles.
+one row together. Each cycle they take the next N seeds of the row in column
+order. With N units a row of a seeds takes ``ceil(a/N)`` cycles.
 The worst legal frame takes the cycles below, found by an exhaustive search
 over every legal seed pattern of 16 rows (``model/seed_bound.py``).
 
@@ -430,13 +440,25 @@ state on ``aclk``. Registers and memories are on ``clk``. Requests and
 acknowledges cross by toggle handshakes, timed as synchronous paths.
 
 ``rst_n`` resets the core and ``aresetn`` the AXI slave. Each reset pin feeds
-only a two-flop synchronizer in its own clock domain, and every internal reset
-is asserted and released by clocked flops. The other domain learns of the
-reset through the link reset that the two ends of the handshake exchange.
-Before either end of a handshake is cleared, the receiving end is blocked, so
-a reset of one domain alone never makes a stray or phantom transfer in the
-other. ``test_mode`` bypasses the reset synchronizers. The effect of each
-reset alone and the minimum lengths are given in the Interface document
+a two-flop synchronizer in its own clock domain, and every internal reset is
+asserted and released by clocked flops. The other domain learns of the reset
+through the link reset that the two ends of the handshake exchange. Before
+either end of a handshake is cleared, the receiving end is blocked, so a reset
+of one domain alone never makes a stray or phantom transfer in the other.
+
+Two rules of the AXI port shape this. AXI requires BVALID and RVALID low
+during reset, so ``aresetn`` also clears the response outputs of ``clf_axi``
+directly. Their next value stays 0 until the synchronized reset releases, so
+their release needs no synchronizer. Whether a complete request has been
+answered is kept in flags of its own on the synchronized reset, because a
+write whose response the pin has cleared would otherwise be issued to the
+core a second time. The port must also be closed before the core is reset.
+A core reset first raises the core's link reset, the AXI side answers with
+its own and drops its readies at that ``aclk`` edge, and only at the next
+``clk`` edge does ``clf_regs`` reset the rest of the core. An AXI reset alone
+leaves the core running. ``test_mode`` bypasses the reset synchronizers and
+this exchange. The effect of each reset alone, the edge at which the core
+reset acts and the minimum lengths are given in the Interface document
 (Resets).
 
 Clock gating and power
@@ -459,8 +481,9 @@ The block has full scan in 8 chains of about equal length, stitched by
 placement, with scan flops ``sg13g2_sdfrbpq_1`` and a lockup latch where a
 chain changes between the ``clk`` and ``aclk`` trees. No chain ends on the
 first stage of a synchronizer. ``scan_en`` selects shift and opens every
-clock gate. ``test_mode`` bypasses the reset synchronizers. Shift runs at
-25 MHz on both clocks, in phase.
+clock gate. ``test_mode`` bypasses the reset synchronizers. Shift and
+capture run at 25 MHz on both clocks, in phase, and sign-off times them
+together in the mode ``shift``, where ``scan_en`` is free.
 
 Floorplan
 ---------

@@ -1,6 +1,6 @@
 --- a/model/clf_model.sv
 +++ b/model/clf_model.sv
-@@ -44,6 +44,8 @@
+@@ -47,6 +47,8 @@
      window = int'(word[30:22]);
      product = 26'(crystal[13:0]) * 26'(word[11:0]);
      energy = (t <= window && t >= -window) ? product[25:10] : 16'd0;
@@ -11,7 +11,7 @@
    endfunction
 --- a/tb/clf_tb.sv
 +++ b/tb/clf_tb.sv
-@@ -549,6 +549,28 @@
+@@ -644,6 +644,28 @@
          end
      endfunction
  
@@ -40,7 +40,7 @@
      function automatic logic [31:0] background_word(int energy_low, int energy_high);
        logic [31:0] word;
        word[12:0] = 13'(between(energy_low, energy_high));
-@@ -738,7 +760,10 @@
+@@ -833,7 +855,10 @@
      // 1: back-to-back realistic frames over every phase and turn bin
      task automatic run_workload();
        int frames = 96;
@@ -51,7 +51,7 @@
        fill_background(0, 600);
        for (int lane = 0; lane < LANES; lane++)
          for (int address = 0; address < WORDS; address++)
-@@ -751,6 +776,12 @@
+@@ -846,6 +871,12 @@
        stream_start_ns = longint'($realtime);
        for (int i = 0; i < frames; i++) begin
          workload_map(i % 8, between(2, 9));
@@ -64,7 +64,7 @@
          stage_frame(i % 8, (i * 7 + i / 16) % 16);
        end
        release_staged();
-@@ -762,6 +793,7 @@
+@@ -857,6 +888,7 @@
        verify_registers("after the workload");
        verify_banks();
        check_timing("workload");
@@ -72,7 +72,7 @@
        report_latency(1);
        $display("FIGURE stream_start_ns %0d", stream_start_ns);
        $display("FIGURE stream_end_ns %0d", stream_end_ns);
-@@ -790,6 +822,7 @@
+@@ -885,6 +917,7 @@
      // seeds next to the last crystal, then a frame back to back
      task automatic frame_end_case();
        fill_calibration(12'h3C0, 12'h440);
@@ -80,7 +80,7 @@
        fill_background(0, 400);
        need_turn(3);
        need_turn(9);
-@@ -858,6 +891,7 @@
+@@ -953,6 +986,7 @@
        axi_transfer status;
        int frame_a;
        fill_calibration(12'h400, 12'h400);
@@ -88,7 +88,7 @@
        for (int address = 0; address < WORDS; address++) begin
          int turn = address / 16;
          logic [31:0] word = '0;
-@@ -998,6 +1032,7 @@
+@@ -1093,6 +1127,7 @@
        axi_transfer clear;
        clf_frame last_frame;
        fill_calibration(12'h400, 12'h480);
@@ -96,7 +96,7 @@
        fill_background(0, 500);
        need_turn(5);
        handover_map();
-@@ -1388,6 +1423,7 @@
+@@ -1665,6 +1700,7 @@
      task automatic run_reset(bit core);
        bit axi = !core;
        fill_calibration(12'h400, 12'h500);
@@ -104,7 +104,7 @@
        fill_background(0, 1200);
        for (int turn = 0; turn < 16; turn++) need_turn(turn);
        for (int lane = 0; lane < LANES; lane++)
-@@ -1457,6 +1493,7 @@
+@@ -1742,6 +1778,7 @@
      // 9: aborted frames and drops
      task automatic run_abort();
        fill_calibration(12'h400, 12'h480);
@@ -112,7 +112,7 @@
        fill_background(0, 3000);
        need_turn(1);
        need_turn(2);
-@@ -1547,6 +1584,7 @@
+@@ -1832,6 +1869,7 @@
        timing = 1;
        frame_end_case();
        fill_calibration(12'h400, 12'hFFF);
@@ -120,7 +120,7 @@
        fill_background(0, 3000);
        need_turn(6);
        for (int lane = 0; lane < LANES; lane++)
-@@ -1734,8 +1772,82 @@
+@@ -2019,8 +2057,82 @@
        end
      endfunction
  
@@ -203,7 +203,7 @@
        for (int address = 0; address < WORDS; address++) begin
          background[address] = {1'b1, 10'h3F0, 8'd0, 13'd8191};
          background_needed[address] = 0;
-@@ -1877,12 +1989,31 @@
+@@ -2162,12 +2274,31 @@
            stage_frame(4, 13 + late);
          end
        end
@@ -235,7 +235,7 @@
        set_run(0);
        check_idle_status("after the edge frames");
        check_counters("after the edge frames");
-@@ -2113,6 +2244,7 @@
+@@ -2398,6 +2529,7 @@
  
        // counters from aborted frames and drops, cleared by any write
        fill_calibration(12'h400, 12'h400);

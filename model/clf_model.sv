@@ -10,9 +10,12 @@ package clf_model_pkg;
   localparam int IDLE_ABORT_CYCLES = 64;
   localparam int CLASSIFIERS = 4;
 
-  // cycles after a rst_n fall in which the synchronized reset may not yet
-  // have cleared the link registers
-  localparam int RESET_GRACE = 3;
+  // clk edges from a rst_n fall to the edge at which the core reset acts,
+  // when aclk rises with the first edge after the fall, when with the
+  // second, and when the AXI side is already in reset
+  localparam int RESET_ACTS_FIRST = 4;
+  localparam int RESET_ACTS_SECOND = 5;
+  localparam int RESET_ACTS_EARLY = 3;
 
   // records of a frame may trail its sum while the record FIFO drains
   localparam int RECORD_TRAIL = 24;
@@ -104,6 +107,7 @@ package clf_model_pkg;
     bit closed;
     bit aborted;
     bit lost;
+    bit cut;
     bit finished;
     longint start_cycle;
     longint last_cycle;
@@ -129,6 +133,7 @@ package clf_model_pkg;
       closed = 0;
       aborted = 0;
       lost = 0;
+      cut = 0;
       finished = 0;
       start_cycle = 0;
       last_cycle = 0;
@@ -462,10 +467,11 @@ package clf_model_pkg;
     // a frame is judged once its trailing records have had time to leave
 
     function void tick(longint cycle);
-      if (reset_open && cycle >= reset_cycle + RESET_GRACE) begin
+      if (reset_open && cycle >= reset_cycle) begin
         reset_open = 0;
         foreach (flight[i])
           if (!flight[i].sum_seen) flight[i].lost = 1;
+          else flight[i].cut = 1;
       end
       while (flight.size() > 0) begin
         clf_frame frame = flight[0];
@@ -493,6 +499,13 @@ package clf_model_pkg;
       longint sum = 0;
       missing = 0;
       if (frame.sum_flags[0] != frame.aborted) return 0;
+      // a core reset can cut the records that trail the sum
+      if (frame.cut && !frame.sum_flags[1]) begin
+        if (frame.received.size() > outcome.clusters.size()) return 0;
+        foreach (frame.received[i])
+          if (frame.received[i] != outcome.clusters[i].record) return 0;
+        return longint'(frame.sum_value) == outcome.sum;
+      end
       if (!frame.sum_flags[1]) begin
         if (frame.received.size() != outcome.clusters.size()) return 0;
         foreach (frame.received[i])
@@ -602,9 +615,9 @@ package clf_model_pkg;
                         frame.number, frame.version_low, frame.version_high, last_version));
     endfunction
 
-    // core reset: frames in flight are lost once the synchronized reset has acted
+    // core reset: frames in flight are lost from the edge at which it acts
 
-    function void core_reset(longint cycle);
+    function void core_reset(longint act_cycle);
       run = 0;
       current = null;
       idle_cycles = 0;
@@ -614,7 +627,7 @@ package clf_model_pkg;
       staging = '{16'd0, 16'd0};
       versions.push_back(staging);
       version_floor = versions.size() - 1;
-      reset_cycle = cycle;
+      reset_cycle = act_cycle;
       reset_open = 1;
       last_record_serial = -1;
       previous_max_row_seeds = 0;

@@ -79,6 +79,7 @@ module clf #(
 
   clf_axi axi (
     .aclk              (aclk),
+    .aresetn           (aresetn),
     .axi_rst_sync_n    (axi_rst_sync_n),
     .scan_en           (scan_en),
     .s_axi_awaddr      (s_axi_awaddr),

@@ -1,5 +1,6 @@
 module clf_axi (
   input  wire        aclk,
+  input  wire        aresetn,
   input  wire        axi_rst_sync_n,
   input  wire        scan_en,
   input  wire [13:0] s_axi_awaddr,
@@ -42,6 +43,8 @@ module clf_axi (
   reg        in_flight;
   reg        write_error;
   reg        read_error;
+  reg        write_answered;
+  reg        read_answered;
 
   assign s_axi_bresp = {write_error, 1'b0};
   assign s_axi_rresp = {read_error, 1'b0};
@@ -157,8 +160,8 @@ module clf_axi (
     end
   end
 
-  wire write_waiting = write_complete && !s_axi_bvalid && !(in_flight && req_write);
-  wire read_waiting = ar_taken && !s_axi_rvalid && !(in_flight && !req_write);
+  wire write_waiting = write_complete && !write_answered && !(in_flight && req_write);
+  wire read_waiting = ar_taken && !read_answered && !(in_flight && !req_write);
   wire issue = link_up && !in_flight && (write_waiting || read_waiting);
   wire issue_write = write_waiting && !(read_waiting && write_newer);
   wire answered = link_up && in_flight && ack_toggle == req_toggle;
@@ -189,11 +192,39 @@ module clf_axi (
   end
 
   // responses, SLVERR while the core is in link reset
-  wire write_failed = !link_up && write_complete && !s_axi_bvalid;
-  wire read_failed = !link_up && ar_taken && !s_axi_rvalid;
+  wire write_failed = !link_up && write_complete && !write_answered;
+  wire read_failed = !link_up && ar_taken && !read_answered;
+  wire write_answers = answered && req_write;
+  wire read_answers = answered && !req_write;
 
+  // answered requests
+  // Kept on the synchronized reset with the rest of the request state, so
+  // that a write whose BVALID the pin has already cleared is not issued to
+  // the core a second time.
   always @(posedge gated_aclk or negedge axi_rst_sync_n) begin
     if (!axi_rst_sync_n) begin
+      write_answered <= 1'b0;
+      read_answered <= 1'b0;
+    end else begin
+      if (b_handshake) begin
+        write_answered <= 1'b0;
+      end else if (write_failed || write_answers) begin
+        write_answered <= 1'b1;
+      end
+      if (r_handshake) begin
+        read_answered <= 1'b0;
+      end else if (read_failed || read_answers) begin
+        read_answered <= 1'b1;
+      end
+    end
+  end
+
+  // response ports
+  // Cleared by aresetn itself, because AXI requires BVALID and RVALID low
+  // during reset. Their next value is 0 until the synchronized reset ends,
+  // so the release needs no synchronizer.
+  always @(posedge gated_aclk or negedge aresetn) begin
+    if (!aresetn) begin
       s_axi_bvalid <= 1'b0;
       write_error <= 1'b0;
     end else if (b_handshake) begin
@@ -202,14 +233,14 @@ module clf_axi (
     end else if (write_failed) begin
       s_axi_bvalid <= 1'b1;
       write_error <= 1'b1;
-    end else if (answered && req_write) begin
+    end else if (write_answers) begin
       s_axi_bvalid <= 1'b1;
       write_error <= ack_error;
     end
   end
 
-  always @(posedge gated_aclk or negedge axi_rst_sync_n) begin
-    if (!axi_rst_sync_n) begin
+  always @(posedge gated_aclk or negedge aresetn) begin
+    if (!aresetn) begin
       s_axi_rvalid <= 1'b0;
       read_error <= 1'b0;
       s_axi_rdata <= 32'd0;
@@ -221,7 +252,7 @@ module clf_axi (
       s_axi_rvalid <= 1'b1;
       read_error <= 1'b1;
       s_axi_rdata <= 32'd0;
-    end else if (answered && !req_write) begin
+    end else if (read_answers) begin
       s_axi_rvalid <= 1'b1;
       read_error <= ack_error;
       s_axi_rdata <= ack_rdata;

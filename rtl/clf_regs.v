@@ -91,9 +91,14 @@ module clf_regs (
     end
   end
 
-  // core reset release
-  always @(posedge clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
+  // core reset
+  // The core is reset only once the AXI side has answered the link reset,
+  // because the AXI side closes its port at that edge. Held is entered only
+  // by a core reset, so an AXI reset alone leaves the core running.
+  wire core_reset_enter = link_held && axi_link_reset;
+
+  always @(posedge clk) begin
+    if (core_reset_enter) begin
       core_released <= 1'b0;
     end else if (leave_clearing) begin
       core_released <= 1'b1;

@@ -53,10 +53,17 @@ names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the clk tree to the aclk tree"
 
 [[crossing]]
+scheme = "other"
+from = ["aresetn"]
+to = ["axi.s_axi_bvalid*", "axi.s_axi_rvalid*", "axi.write_error*", "axi.read_error*", "axi.s_axi_rdata*"]
+modes = ["func"]
+reason = "AXI requires BVALID and RVALID low during reset, so aresetn clears the response flops directly; their next value stays 0 until the synchronized AXI reset releases, so the release cannot change them"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
-reason = "each reset pin feeds only a two-flop synchronizer in its own clock domain"
+reason = "otherwise each reset pin feeds only a two-flop synchronizer in its own clock domain"
 
 [[crossing]]
 scheme = "other"

@@ -143,8 +143,18 @@ module clf_tb;
   longint rst_fall_cycle = 0;
   longint rst_rise_cycle = 0;
   longint arst_fall_cycle = 0;
+  bit arst_fell = 1'b0;
   bit release_open = 1'b1;
   longint release_acycle = 0;
+  longint release_cycle = 0;
+
+  // clk edges at which the latest core reset acts and at which it is last
+  // in force
+  longint core_act_cycle = 0;
+  longint core_end_cycle = NEVER;
+
+  // set by a test that has the port idle when rst_n falls
+  bit ready_fall_check = 1'b0;
 
   // aclk edges, and the count at each reset pin change
   longint aclk_edges = 0;
@@ -157,7 +167,12 @@ module clf_tb;
   bit [2:0] ready_seen = '0;
   longint ready_rise_max = 0;
 
-  always @(posedge aclk) aclk_edges++;
+  realtime aclk_rise_time = 0;
+
+  always @(posedge aclk) begin
+    aclk_edges++;
+    aclk_rise_time = $realtime;
+  end
 
   // crystal stream
 
@@ -262,6 +277,10 @@ module clf_tb;
     int first_reads = 0;
     int first_writes = 0;
 
+    // frames whose sum is due before the core reset acts
+    clf_frame due[$];
+    longint due_cycles[$];
+
     // stimulus
     logic [31:0] prng = 32'h2545_F491;
     beat_t staged[$];
@@ -356,6 +375,69 @@ module clf_tb;
       last_rvalid = 0;
     endfunction
 
+    // aresetn falls, and the master drops its requests with it
+    function automatic void axi_reset_fall();
+      aresetn = 0;
+      arst_fell = 1;
+      arst_fall_cycle = clk_cycle;
+      arst_fall_edge = aclk_edges;
+      fall_cycle = clk_cycle;
+      release_open = 1;
+      release_check = 0;
+      axi_kill();
+    endfunction
+
+    // aresetn falls after the given delay, which may end between clock edges
+    task automatic timed_axi_reset(real delay);
+      #(delay);
+      axi_reset_request = 1;
+      axi_reset_fall();
+    endtask
+
+    function automatic void responses_cleared(string when);
+      if (s_axi_bvalid || s_axi_rvalid || s_axi_bresp != 0 || s_axi_rresp != 0 || s_axi_rdata != 0)
+        miss($sformatf("%s, aresetn low: s_axi_bvalid %b s_axi_rvalid %b s_axi_bresp %0d s_axi_rresp %0d s_axi_rdata %h",
+                       when, s_axi_bvalid, s_axi_rvalid, s_axi_bresp, s_axi_rresp, s_axi_rdata));
+    endfunction
+
+    // Edge at which the sum of a closed complete frame is due, the latest
+    // over its settings versions, or 0 when the frame is not timed.
+    function automatic longint sum_due(clf_frame frame);
+      longint latest = 0;
+      if (!frame.closed || frame.aborted || frame.lost || frame.sum_seen || frame.valid_cycles != FRAME_CYCLES ||
+          frame.last_cycle - frame.start_cycle != FRAME_CYCLES - 1)
+        return 0;
+      foreach (frame.outcomes[i])
+        if (frame.last_cycle + expected_latency(frame.outcomes[i]) > latest)
+          latest = frame.last_cycle + expected_latency(frame.outcomes[i]);
+      return latest;
+    endfunction
+
+    // At a fall of rst_n, the sums due before the core reset acts. An AXI
+    // reset in force or only just over can make the core reset act earlier,
+    // so such falls are left out, as is test_mode.
+    function automatic void note_due_sums();
+      due.delete();
+      due_cycles.delete();
+      if (test_mode || !aresetn || axi_reset_request || release_open || clk_cycle < release_cycle + 32) return;
+      foreach (model.flight[i]) begin
+        longint cycle = sum_due(model.flight[i]);
+        if (cycle != 0 && cycle < core_act_cycle) begin
+          due.push_back(model.flight[i]);
+          due_cycles.push_back(cycle);
+        end
+      end
+    endfunction
+
+    function automatic void check_due_sums();
+      foreach (due[i])
+        if (!due[i].sum_seen)
+          miss($sformatf("frame %0d sent no sum at clk edge %0d after rst_n fell, before the core reset acts at edge %0d",
+                         due[i].number, due_cycles[i] - rst_fall_cycle, core_act_cycle - rst_fall_cycle));
+      due.delete();
+      due_cycles.delete();
+    endfunction
+
     function automatic axi_transfer post_write(logic [13:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
                                               int aw_delay = 0, int w_delay = 0, int ready_delay = 0);
       axi_transfer transfer = new();
@@ -390,6 +472,19 @@ module clf_tb;
         if (guard == 4000) begin
           miss($sformatf("AXI transfer to %h never ended", transfer.address));
           transfer.state = 3;
+        end
+      end
+    endtask
+
+    // until the response valid is seen, which a held ready keeps up
+    task automatic wait_valid(axi_transfer transfer);
+      int guard = 0;
+      while (transfer.valid_cycle == 0 && transfer.state < 3) begin
+        @(tick);
+        guard++;
+        if (guard == 4000) begin
+          miss($sformatf("AXI transfer to %h never answered", transfer.address));
+          break;
         end
       end
     endtask
@@ -1095,6 +1190,24 @@ module clf_tb;
       end
     endfunction
 
+    // Response to a request that rst_n alone catches. One that rises before
+    // the readies fall may be OKAY or SLVERR. A request complete by the edge
+    // at which they fall is answered SLVERR at that edge, or at the next
+    // aclk edge when it completes there.
+    function automatic void check_caught_response(axi_transfer transfer, bit taken_after, string where);
+      longint ready_fall_edge = rst_fall_edge + 2;
+      longint expected_edge = transfer.done_edge < ready_fall_edge ? ready_fall_edge : ready_fall_edge + 1;
+      if (transfer.state != 2)
+        miss($sformatf("%s: no response to the request caught by the reset", where));
+      else if (transfer.valid_edge <= rst_fall_edge || taken_after) begin
+        if (transfer.resp != OKAY) miss($sformatf("%s: request outside the reset answered %0d", where, transfer.resp));
+      end else if (transfer.valid_edge >= ready_fall_edge &&
+                   (transfer.valid_edge != expected_edge || transfer.resp != SLVERR))
+        miss($sformatf("%s: request complete at aclk edge %0d after rst_n fell answered %0d at edge %0d, expected SLVERR at edge %0d",
+                       where, transfer.done_edge - rst_fall_edge, transfer.resp, transfer.valid_edge - rst_fall_edge,
+                       expected_edge - rst_fall_edge));
+    endfunction
+
     // one reset in the course of a transfer to SEED_THR; a negative lag
     // holds back AW, a positive one W, and a read holds its response for
     // three cycles before taking it
@@ -1130,14 +1243,7 @@ module clf_tb;
 
       // the response to the transfer caught by rst_n
       if (core && !axi) begin
-        if (transfer.state != 2)
-          miss($sformatf("%s: no response to the transfer caught by the reset", where));
-        else if (transfer.valid_edge <= rst_fall_edge || taken_after) begin
-          if (transfer.resp != OKAY)
-            miss($sformatf("%s: transfer outside the reset answered %0d", where, transfer.resp));
-        end else if (transfer.valid_edge > rst_fall_edge + 2 && transfer.resp != SLVERR)
-          miss($sformatf("%s: response %0d aclk edges after rst_n fell is %0d, expected SLVERR", where,
-                         transfer.valid_edge - rst_fall_edge, transfer.resp));
+        check_caught_response(transfer, taken_after, where);
         if (read_transfer && transfer.state == 2 && transfer.resp == OKAY &&
             transfer.rdata != 32'(taken_after ? 16'h0 : old_value))
           miss($sformatf("%s: read caught by the reset returned %h", where, transfer.rdata));
@@ -1237,16 +1343,7 @@ module clf_tb;
         count_first_accesses();
         taken_after = transfer.done_edge > (axi ? arst_rise_edge : rst_rise_edge);
 
-        if (core && !axi) begin
-          if (transfer.state != 2)
-            miss($sformatf("%s: no response to the bank access caught by the reset", where));
-          else if (transfer.valid_edge <= rst_fall_edge || taken_after) begin
-            if (transfer.resp != OKAY)
-              miss($sformatf("%s: bank access outside the reset answered %0d", where, transfer.resp));
-          end else if (transfer.valid_edge > rst_fall_edge + 2 && transfer.resp != SLVERR)
-            miss($sformatf("%s: response %0d aclk edges after rst_n fell is %0d, expected SLVERR", where,
-                           transfer.valid_edge - rst_fall_edge, transfer.resp));
-        end
+        if (core && !axi) check_caught_response(transfer, taken_after, where);
         if (read_transfer && transfer.state == 2 && transfer.resp == OKAY && transfer.rdata != old_value)
           miss($sformatf("%s: bank read caught by the reset returned %h, expected %h", where, transfer.rdata,
                          old_value));
@@ -1350,6 +1447,186 @@ module clf_tb;
         end
     endtask
 
+    // Answered requests whose BREADY and RREADY are held low when aresetn
+    // falls, at points spread over the aclk period, some a few ps from a
+    // clock edge.
+    task automatic held_response_resets();
+      real delays[12] = '{0.25, 1.5, 3.575, 4.4, 6.1, 7.3, 9.0, 10.708, 10.716, 12.2, 13.6, 14.28};
+      int ready_hold = 1000000;
+      for (int point = 0; point < 24; point++) begin
+        axi_transfer write;
+        axi_transfer read;
+        logic [15:0] value = 16'(16'h0300 + 7 * point);
+        int length = 4 + point % 5;
+        real delay = delays[point % 12];
+        string where;
+        write = post_write(SEED_THR, 32'(value), 4'hF, 0, 0, ready_hold);
+        read = post_read(CTRL, 0, ready_hold);
+        wait_valid(write);
+        wait_valid(read);
+        cycles(2 * (point % 4));
+        wait_aclk_drive();
+        timed_axi_reset(delay);
+        where = $sformatf("aresetn %0.3f ns after an aclk edge, %0d aclk cycles low", $realtime - aclk_rise_time,
+                          length);
+        cycles(2 * length);
+        axi_reset_request = 0;
+        read_expect(SEED_THR, 32'(value), OKAY, {where, ", SEED_THR written before"});
+        read_expect(CTRL, 32'(ctrl_shadow), OKAY, {where, ", CTRL"});
+        seed_thr_shadow = value;
+      end
+    endtask
+
+    // An answered write waiting for BREADY is not issued to the core again
+    // once aresetn has cleared its BVALID. The write clears ABORT_COUNT, an
+    // abort is counted after it, and the count must outlast the reset.
+    task automatic answered_clear_resets();
+      real delays[6] = '{0.25, 3.575, 6.1, 10.708, 10.716, 14.28};
+      int ready_hold = 1000000;
+      for (int point = 0; point < 12; point++) begin
+        axi_transfer clear;
+        axi_transfer read;
+        int length = 4 + point % 5;
+        real delay = delays[point % 6];
+        string where = "a clear of ABORT_COUNT unanswered";
+        clear = post_write(ABORT_COUNT, 32'h0, 4'hF, 0, 0, ready_hold);
+        wait_valid(clear);
+        model.abort_count = 0;
+        clear_map();
+        stage_frame(0, 0, 2);
+        stage_frame(0, 0);
+        release_staged();
+        wait_quiet();
+        read_expect(ABORT_COUNT, 32'(model.abort_count), OKAY, {where, ", before the reset"});
+        read = post_read(CTRL, 0, ready_hold);
+        wait_valid(read);
+        cycles(2 * (point % 3));
+        wait_aclk_drive();
+        timed_axi_reset(delay);
+        where = $sformatf("aresetn %0.3f ns after an aclk edge, %s", $realtime - aclk_rise_time, where);
+        cycles(2 * length);
+        axi_reset_request = 0;
+        cycles(40);
+        read_expect(ABORT_COUNT, 32'(model.abort_count), OKAY, {where, ", after the reset"});
+      end
+    endtask
+
+    // A write (AW and W together) or a read offered in each clk cycle from
+    // six before the fall of rst_n to fourteen after, with aresetn high and
+    // every ready up beforehand.
+    task automatic core_reset_requests();
+      int post_tick = 14;
+      for (int kind = 0; kind < 2; kind++)
+        for (int lead = -6; lead <= 14; lead++) begin
+          axi_transfer transfer;
+          bit read_transfer = kind == 1;
+          int fall_tick = post_tick + 1 - lead;
+          int length = 4 + (lead + 6 + 2 * kind) % 5;
+          logic [15:0] old_value = 16'(16'h0200 + 32 * kind + lead + 6);
+          logic [15:0] new_value = old_value + 16'h0100;
+          logic [15:0] final_value;
+          bit taken_after;
+          string where;
+
+          if (read_transfer) where = "read";
+          else where = "write";
+          where = $sformatf("%s offered at clk cycle %0d from the fall of rst_n, %0d cycles low", where, lead, length);
+          write_expect(SEED_THR, 32'(old_value));
+          while (!(s_axi_awready && s_axi_wready && s_axi_arready)) @(tick);
+          wait_aclk_drive();
+          ready_fall_check = 1;
+          for (int t = 0; t <= fall_tick + length || t <= post_tick; t++) begin
+            if (t == post_tick) transfer = read_transfer ? post_read(SEED_THR) : post_write(SEED_THR, 32'(new_value));
+            if (t == fall_tick) core_reset_request = 1;
+            if (t == fall_tick + length) core_reset_request = 0;
+            @(tick);
+          end
+          ready_fall_check = 0;
+          wait_transfer(transfer);
+          taken_after = transfer.done_cycle > core_end_cycle;
+          if (model.verbose)
+            $display("note: %s: taken at clk edge %0d, core reset acting at %0d, answered %0d at aclk edge %0d",
+                     where, transfer.done_cycle - rst_fall_cycle, core_act_cycle - rst_fall_cycle, transfer.resp,
+                     transfer.valid_edge - rst_fall_edge);
+
+          check_caught_response(transfer, taken_after, where);
+          if (read_transfer && transfer.state == 2 && transfer.resp == OKAY &&
+              transfer.rdata != 32'(taken_after ? 16'h0 : old_value))
+            miss($sformatf("%s: read returned %h", where, transfer.rdata));
+
+          final_value = !read_transfer && taken_after && transfer.resp == OKAY ? new_value : 16'h0;
+          read_expect(SEED_THR, 32'(final_value), OKAY, {where, ", SEED_THR after the reset"});
+          seed_thr_shadow = final_value;
+          set_run(1);
+        end
+    endtask
+
+    // rst_n falling one to six clk edges before a frame's sum is due, so that
+    // the sum falls on each side of the edge at which the core reset acts
+    // for both alignments of aclk; the link monitor and the due sums judge.
+    // A write offered after the first aclk edge of the reset is taken at the
+    // second, where the readies fall, and must find the core still running.
+    task automatic core_reset_sums();
+      bit covered[2][7];
+      int left = 0;
+      int last_serial = -1;
+      // sums due up to the edge after the one at which the reset acts
+      for (int alignment = 0; alignment < 2; alignment++)
+        for (int k = 1; k <= 6; k++) begin
+          covered[alignment][k] = k > RESET_ACTS_FIRST + alignment + 1;
+          if (!covered[alignment][k]) left++;
+        end
+      for (int trial = 0; trial < 200 && left > 0; trial++) begin
+        clf_frame frame = null;
+        axi_transfer write;
+        longint due_cycle = 0;
+        longint fall = 0;
+        int alignment = 0;
+        int ahead = 0;
+        string where;
+        while (frame == null) begin
+          @(tick);
+          foreach (model.flight[i])
+            if (model.flight[i].serial > last_serial && sum_due(model.flight[i]) > clk_cycle + 8) begin
+              frame = model.flight[i];
+              due_cycle = sum_due(frame);
+            end
+        end
+        last_serial = frame.serial;
+        for (int k = 1; k <= 6 && ahead == 0; k++) begin
+          fall = due_cycle - k;
+          alignment = core_act(fall) - fall - RESET_ACTS_FIRST;
+          if (!covered[alignment][k]) ahead = k;
+        end
+        if (ahead == 0) continue;
+        covered[alignment][ahead] = 1;
+        left--;
+        while (clk_cycle < fall - 1) @(tick);
+        core_reset_request = 1;
+        @(tick);
+        write = post_write(SEED_THR, 32'h0250);
+        cycles(3 + trial % 5);
+        core_reset_request = 0;
+        wait_transfer(write);
+        where = $sformatf("rst_n %0d clk edges before a sum is due, core reset acting at edge %0d", ahead,
+                          core_act_cycle - rst_fall_cycle);
+        if (model.verbose)
+          $display("note: %s: frame %0d %s, write taken at edge %0d", where, frame.number,
+                   frame.sum_seen ? "sent" : "lost", write.done_cycle - rst_fall_cycle);
+        if (write.done_cycle != core_act_cycle - 1)
+          miss($sformatf("%s: write taken at edge %0d, expected %0d where the readies fall", where,
+                         write.done_cycle - rst_fall_cycle, core_act_cycle - 1 - rst_fall_cycle));
+        check_caught_response(write, 0, where);
+        if (!frame.sum_seen && due_cycle < core_act_cycle && write.done_cycle >= due_cycle)
+          miss($sformatf("%s: write taken at edge %0d with the core in reset, its sum due at edge %0d not sent",
+                         where, write.done_cycle - rst_fall_cycle, ahead));
+        read_expect(SEED_THR, 32'h0, OKAY, {where, ", SEED_THR after a write answered SLVERR"});
+        write_expect(CRYSTAL_THR, 32'h0155);
+        set_run(1);
+      end
+      if (left > 0) miss($sformatf("bench: %0d placements of rst_n against a due sum not reached", left));
+    endtask
+
     // each reset alone and both with test_mode high, which takes the pins
     // past their synchronizers, then the first accesses after the reset
     task automatic test_mode_resets();
@@ -1420,9 +1697,17 @@ module clf_tb;
       cycles(150);
       staggered_resets();
       reset_pairs(core);
+      if (core) begin
+        core_reset_requests();
+        core_reset_sums();
+      end
       cycles(100);
       feeding = 0;
       wait_quiet(4000);
+      if (!core) begin
+        held_response_resets();
+        answered_clear_resets();
+      end
       set_run(0);
       wait_quiet();
 
@@ -2203,7 +2488,7 @@ module clf_tb;
 
   task automatic sample_link();
     bit in_reset;
-    if (clk_cycle <= RESET_GRACE) return;
+    if (rst_fall_cycle == 0 && clk_cycle < core_act_cycle) return;
     if (link_rec_valid == 2'b10) miss("link_rec_valid is 2'b10");
     if (!link_rec_valid[0] && (link_rec0 != 0 || link_rec_frame0 != 0))
       miss($sformatf("slot 0 not valid but link_rec0 %h, link_rec_frame0 %0d", link_rec0, link_rec_frame0));
@@ -2212,7 +2497,7 @@ module clf_tb;
     if (!link_esum_valid && (link_esum != 0 || link_esum_flags != 0 || link_frame != 0))
       miss($sformatf("no sum but link_esum %0d, flags %b, link_frame %0d", link_esum, link_esum_flags, link_frame));
     if (scan_out != 0) miss($sformatf("scan_out %h in functional mode", scan_out));
-    in_reset = !rst_n && clk_cycle >= rst_fall_cycle + RESET_GRACE;
+    in_reset = !rst_n && clk_cycle >= core_act_cycle;
     if (in_reset) begin
       if (link_rec_valid != 0 || link_esum_valid) miss("link output while rst_n is low");
       return;
@@ -2305,18 +2590,33 @@ module clf_tb;
     if (!s_axi_rvalid && (s_axi_rresp != 0 || s_axi_rdata != 0))
       miss($sformatf("s_axi_rresp %0d, s_axi_rdata %h while s_axi_rvalid is low", s_axi_rresp, s_axi_rdata));
 
-    // readies low from the second aclk edge after a reset pin falls, and
-    // the responses too after aresetn falls; test_mode takes the pins past
-    // their synchronizers, which brings this to the first edge
+    // readies low from the second aclk edge after a reset pin falls;
+    // test_mode takes the pins past their synchronizers, which brings this
+    // to the first edge
     hold_ready = (!rst_n && aclk_edges - rst_fall_edge >= settle) ||
                  (!aresetn && aclk_edges - arst_fall_edge >= settle);
     if (hold_ready && (s_axi_awready || s_axi_wready || s_axi_arready))
       miss($sformatf("ready high %0d aclk edges after rst_n fell, %0d after aresetn fell: aw %b w %b ar %b",
                      rst_n ? 0 : aclk_edges - rst_fall_edge, aresetn ? 0 : aclk_edges - arst_fall_edge,
                      s_axi_awready, s_axi_wready, s_axi_arready));
-    if (!aresetn && aclk_edges - arst_fall_edge >= settle && (s_axi_bvalid || s_axi_rvalid))
-      miss($sformatf("s_axi_bvalid %b s_axi_rvalid %b %0d aclk edges after aresetn fell", s_axi_bvalid,
-                     s_axi_rvalid, aclk_edges - arst_fall_edge));
+
+    // and not before, where a test has the port idle when rst_n falls
+    if (ready_fall_check && !rst_n && aclk_edges - rst_fall_edge < 2) begin
+      bit aw_held = bench.write_active != null && bench.write_active.aw_done;
+      bit w_held = bench.write_active != null && bench.write_active.w_done;
+      bit ar_held = bench.read_active != null && bench.read_active.aw_done;
+      if ((!s_axi_awready && !aw_held) || (!s_axi_wready && !w_held) || (!s_axi_arready && !ar_held))
+        miss($sformatf("ready low %0d aclk edges after rst_n fell: aw %b w %b ar %b", aclk_edges - rst_fall_edge,
+                       s_axi_awready, s_axi_wready, s_axi_arready));
+    end
+
+    // no channel is taken from the edge at which the core reset acts until
+    // it ends
+    if (!test_mode && edge_cycle >= core_act_cycle && edge_cycle <= core_end_cycle &&
+        ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)))
+      miss($sformatf("handshake aw %b w %b ar %b at clk edge %0d after rst_n fell, core reset acting from edge %0d",
+                     s_axi_awvalid && s_axi_awready, s_axi_wvalid && s_axi_wready, s_axi_arvalid && s_axi_arready,
+                     edge_cycle - rst_fall_cycle, core_act_cycle - rst_fall_cycle));
     if (!aresetn) begin
       last_bvalid = 0;
       last_rvalid = 0;
@@ -2449,48 +2749,71 @@ module clf_tb;
 
   // resets, applied at a negedge as the tests request them
 
+  // the core reset acts at the fourth clk edge after the fall when aclk
+  // rises with the first edge after it, else at the fifth
+  function automatic longint core_act(longint fall_cycle);
+    return fall_cycle + ((fall_cycle + aclk_phase) % 2 == 0 ? RESET_ACTS_FIRST : RESET_ACTS_SECOND);
+  endfunction
+
   function automatic void apply_resets();
     if (bench.core_reset_request && rst_n) begin
       if (model.verbose) $display("cycle %0d: rst_n low", clk_cycle);
       rst_n = 0;
       rst_fall_cycle = clk_cycle;
       rst_fall_edge = aclk_edges;
+      core_act_cycle = core_act(clk_cycle);
+      if (!aresetn && aclk_edges > arst_fall_edge) core_act_cycle = clk_cycle + RESET_ACTS_EARLY;
+      core_end_cycle = NEVER;
+      bench.note_due_sums();
       bench.fall_cycle = clk_cycle;
       release_open = 1;
       release_check = 0;
-      model.core_reset(clk_cycle);
+      model.core_reset(core_act_cycle);
       bench.ctrl_shadow = '0;
       bench.crystal_thr_shadow = '0;
       bench.seed_thr_shadow = '0;
     end
-    if (bench.axi_reset_request && aresetn) begin
-      aresetn = 0;
-      arst_fall_cycle = clk_cycle;
-      arst_fall_edge = aclk_edges;
-      bench.fall_cycle = clk_cycle;
-      release_open = 1;
-      release_check = 0;
-      bench.axi_kill();
-    end
+    if (bench.axi_reset_request && aresetn) bench.axi_reset_fall();
     if (!bench.core_reset_request && !rst_n) begin
       if (model.verbose) $display("cycle %0d: rst_n high", clk_cycle);
       rst_n = 1;
       rst_rise_cycle = clk_cycle;
       rst_rise_edge = aclk_edges;
       bench.rst_rise_cycle = clk_cycle;
+      // the synchronizer releases at the second edge, the core two edges later
+      core_end_cycle = clk_cycle + 3;
     end
     if (!bench.axi_reset_request && !aresetn) begin
       aresetn = 1;
       arst_rise_edge = aclk_edges;
+      // a core reset still in force lasts to the third aclk edge from here
+      if (rst_n && clk_cycle <= core_end_cycle) begin
+        longint third = clk_cycle + ((clk_cycle + aclk_phase) % 2 == 0 ? 1 : 2) + 4;
+        if (third > core_end_cycle) core_end_cycle = third;
+      end
     end
     if (release_open && rst_n && aresetn) begin
       release_open = 0;
       release_acycle = acycle;
+      release_cycle = clk_cycle;
       release_edge = aclk_edges;
       release_check = 1;
       ready_seen = '0;
     end
   endfunction
+
+  // responses at 0 while aresetn is low, from just after its fall and after
+  // every aclk edge
+  always @(negedge aresetn) begin
+    #(0.001);
+    if (!aresetn && arst_fell) bench.responses_cleared("just after aresetn fell");
+  end
+
+  always @(posedge aclk) begin
+    #(0.001);
+    if (!aresetn && arst_fell) bench.responses_cleared($sformatf("at aclk edge %0d after aresetn fell",
+                                                                 aclk_edges - arst_fall_edge));
+  end
 
   // one negedge of clk: sample, then drive
 
@@ -2502,6 +2825,7 @@ module clf_tb;
       bench.clk_cycle = clk_cycle;
       bench.drive_point = drive_point;
       sample_link();
+      if (clk_cycle == core_act_cycle - 1) bench.check_due_sums();
       model.tick(clk_cycle);
       apply_resets();
       if (drive_point) axi_drive();
@@ -2519,6 +2843,7 @@ module clf_tb;
     string test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("aclk_phase=%d", aclk_phase));
+    core_act_cycle = core_act(0);
     model.verbose = $test$plusargs("verbose");
     bench.run(test_name);
     bench.cycles(64);
