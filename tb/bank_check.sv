@@ -285,8 +285,9 @@ module bank_check;
 
   // bank pins at each clk edge
   // A lane's crystal is on the pins at its S1 edge and enables the bank at
-  // the next one. For four edges after rst_n falls the synchronized reset
-  // may not have acted yet, so those edges are not judged.
+  // the next one. The core runs on after rst_n falls until its reset acts,
+  // at an edge that the bench sets from the aclk phase, so edges up to one
+  // after that are not judged.
 
   bit [7:0] crystal_due = '0;
   logic [7:0] crystal_address;
@@ -310,7 +311,8 @@ module bank_check;
     bit settling;
     if (!bench.rst_n || !bench.aresetn) reset_low_time = $realtime;
     reset_edges = bench.rst_n ? 0 : reset_edges + 1;
-    settling = !bench.rst_n && reset_edges <= 4;
+    settling = (!bench.rst_n && reset_edges <= 4)
+            || (bench.core_act_cycle > 0 && bench.clk_cycle <= bench.core_act_cycle + 1);
     follow_frames();
 
     if (!settling) begin
