@@ -186,8 +186,8 @@ than its ``clk`` edge adds to the setup slack of paths from ``clk`` to
 ``aclk`` and takes the same from their hold slack, and the reverse holds for
 paths from ``aclk`` to ``clk``. The slacks are those of sign-off's layout,
 parasitics and constraints, uncertainty included, in both revisions and in
-both modes (``reports/clock_alignment_*.rpt`` of the views, Release 1.1
-run, with the kit's Liberty).
+both modes (``reports/clock_alignment_*.rpt`` of the views, Release 1.3
+build).
 
 .. list-table:: Worst slack between the clocks, ``func`` mode (ps)
    :header-rows: 1
@@ -201,49 +201,47 @@ run, with the kit's Liberty).
      - bounds
    * - ``clk`` to ``aclk``
      - setup
-     - 2255
-     - 2931
-     - 2259
-     - 2933
+     - 2225
+     - 2927
+     - 2222
+     - 2927
      - how early ``aclk`` may be
    * - ``clk`` to ``aclk``
      - hold
-     - 494
-     - 148
-     - 492
-     - 146
+     - 565
+     - 166
+     - 566
+     - 166
      - how late ``aclk`` may be
    * - ``aclk`` to ``clk``
      - setup
-     - 2676
-     - 5278
-     - 2657
-     - 5271
+     - 2992
+     - 5372
+     - 2994
+     - 5372
      - how late ``aclk`` may be
    * - ``aclk`` to ``clk``
      - hold
-     - 526
-     - 170
-     - 529
-     - 173
+     - 449
+     - 161
+     - 448
+     - 159
      - how early ``aclk`` may be
 
-The ``aclk`` pin's edge may therefore arrive at most 146 ps after and at most
-170 ps before the matching ``clk`` edge, at every corner. Both limits are
+The ``aclk`` pin's edge may therefore arrive at most 166 ps after and at most
+159 ps before the matching ``clk`` edge, at every corner. Both limits are
 set by hold at the fast corner. In ``shift`` mode the hold slacks are the
-same and the setup slacks larger. The 140 MHz block of the Release 1.2 build
-narrows the window to 78 ps after and 177 ps before (the worst of both
-revisions, from the same reports), and the chip must hold that one for the
-views of that build. The 150 MHz grade allows 151 ps after and 191 ps before
-(runs, Release 1.2).
+same and the setup slacks larger. The window holds for the views of the
+Release 1.3 build, and each rebuild of the layout has its own. The 150 MHz
+grade allows 176 ps after and 198 ps before (runs, Release 1.3).
 
 Insertion delay from either clock pin to the registers is at most 2.7 ns at
 the slow corner, to match the deserializers' capture flops. The ``aclk`` tree
-is balanced against the ``clk`` tree. In the Release 1.1 run the latest sink
-is at 2.483 ns on ``clk`` (2.481 ns in revision B) and 2.011 ns on ``aclk``
-at the slow corner. The mean arrival at the registers, from which the port
-budgets count, is 1.988 ns on ``clk`` (1.985 ns in revision B) and 1.869 ns
-on ``aclk`` in both. The specification (Clock structure) gives the tree's
+is balanced against the ``clk`` tree. In the Release 1.3 build the latest
+sink is at 2.425 ns on ``clk`` and 1.944 ns on ``aclk`` at the slow corner
+(1.943 ns in revision B). The mean arrival at the registers, from which the
+port budgets count, is 1.994 ns on ``clk`` (1.995 ns in revision B) and
+1.753 ns on ``aclk`` (1.752 ns). The specification (Clock structure) gives the tree's
 figures.
 
 During scan shift both pins must carry the same 25 MHz clock in phase, so
@@ -280,10 +278,10 @@ Scan
 ----
 
 The block has full scan in 8 chains, from ``scan_in[7:0]`` to
-``scan_out[7:0]`` on the south edge. In revision A of the Release 1.1 run the
-chains hold 6,650 flops, 832 in chains 3 and 7 and 831 in each of the others,
+``scan_out[7:0]`` on the south edge. In revision A of the Release 1.3 build
+the chains hold 6,652 flops, 832 in the odd chains and 831 in the even ones,
 and chain 7 passes from the ``clk`` tree to the ``aclk`` tree through the one
-lockup latch. Revision B's chains hold 831 to 834 flops (Revision B).
+lockup latch. Revision B's chains hold 831 to 835 flops (Revision B).
 ``scan_en`` selects shift and opens
 every clock gate, and ``test_mode`` makes the resets bypass their
 synchronizers. Shift and capture run at 25 MHz (40 ns) on both clocks in
@@ -325,9 +323,9 @@ Its timing views and constraints are at 150 MHz: ``clk`` at 6.666 ns and
 ``aclk`` at 13.332 ns, divided by two at the chip top with the phase given
 under Clocks. The port budgets outside the block are the same in ns, so the
 chip must meet the same input and output delays at the shorter period. The
-other rules of these notes apply unchanged. In the Release 1.2 build the
-latest sink is at 2.441 ns on ``clk`` at the slow corner in both revisions,
+other rules of these notes apply unchanged. In the Release 1.3 build the
+latest sink is at 2.492 ns on ``clk`` at the slow corner in both revisions,
 and the mean arrival at the registers, from which the port budgets count, is
-2.001 ns on ``clk`` and 1.868 ns on ``aclk``. The alignment window of the two
+1.999 ns on ``clk`` and 1.720 ns on ``aclk`` (1.719 ns in revision B). The alignment window of the two
 clock pins is read from ``reports/clock_alignment_*.rpt`` of the grade's
 views in the same way as for the 140 MHz block.

@@ -218,6 +218,17 @@ are estimated from placement or global routing, as the column says.
      - 0
      - 0 (DRC deck)
      - 58.2% utilization
+   * - Release 1.3 build, four levels
+     - ``7fe1541``, revision B with ``eco/rtl.patch``
+     - ``7fe1541``, one build folder, ``make signoff-grade`` with ``--record``, 140 MHz at 8 threads, 150 MHz at 7
+     - GDS, full sign-off, own checks and views of all four levels, SIGNOFF PASS
+     - extracted
+     - 140: +0.003, B +0.003; 150: +0.023, B +0.023
+     - 0.00
+     - 140: +0.042, B +0.042; 150: +0.036, B +0.036
+     - 0
+     - 0 (DRC deck)
+     - 58.1% utilization
 
 Records
 -------
@@ -243,3 +254,4 @@ Records
    release_1_2
    chip_antenna_trial
    seed_queue_proof
+   release_1_3

@@ -58,6 +58,16 @@ Each remaining survivor was simulated against the unchanged design over all
   shows that the term never decides the bypass at N = 4 (runs, Seed queue
   proof).
 
+The AXI reset change of commit ``7fe1541`` (runs, Release 1.3) leaves the
+default draw with survivors 5, 22, 23, 92 and 97. Survivor 97 is the change
+that was 98 before, the clustering core's term at ``rtl/clf_cluster.v``
+line 146: the same command on the RTL and bench of ``bec2463`` lists it as
+98, with 5, 22, 23 and 92 unchanged. The new RTL adds no survivor. The
+comparison of every port in every cycle below was not repeated on the new
+RTL. Survivor 23 is in ``clf_regs``, whose core reset changed, and its
+reason below was checked again by reading only: the new core reset is taken
+from the held state, which the mutated term does not touch.
+
 The new exact-timing check also catches two hand-made changes of the bypass
 condition that the old bench passed, in which every row goes through the seed
 queue or rows with a frame end stay out of the bypass. Revision B's bench
