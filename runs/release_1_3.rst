@@ -58,6 +58,13 @@ still ends with 10 misses, and a copy whose ``write_waiting`` reads
 sign-off's bench, coverage and mutants checks pass on both revisions
 (survivors 5, 22, 23, 92 and 97, runs, Surviving mutants).
 
+The bound that the specification now gives for an aborted frame's sum
+(Frame control) was checked with an uncommitted copy of the model that
+prints it. Over 99,504 aborted frames with no seeds queued, in the
+``abort``, ``pattern``, ``edges``, ``context`` and ``reset_core`` runs at
+both phases, each sum was on the link pins 12 or 13 cycles after the cycle
+that aborted its frame. The bench itself does not time aborted sums.
+
 The earlier handshake check alone could not see the early core reset,
 because the readies already fell at the stated edge. The bench sees it as a
 sum that is due before the core reset acts and is not sent. The late
