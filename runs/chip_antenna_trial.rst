@@ -371,3 +371,16 @@ Metal4. No cut ratio came near its limit, and side areas are not in the
 kit's rules. The chip top has no power grid, so the block's ``TopMetal1``
 straps are not connected. Whether OpenROAD would place a gate area given on
 a layer above the pin's own at that layer was not tried.
+
+Release 1.3 abstract
+--------------------
+
+``make antenna-trial`` was run again on the abstract of revision A in the
+Release 1.3 build, which carries 2,060 ``ANTENNA`` statements. The target
+first failed after the deck had run, because the kit's deck took the
+relative report path under ``build/chip_antenna`` from the layout's own
+folder. The script now makes the output folder absolute. In the second run
+``repair_antennas`` placed diodes on ``phase_port``, ``control_port``,
+``scan_port`` and ``reset_driver``, as on the Release 1.2 abstract, and the
+kit's deck found 0 markers on the repaired chip. The per-net tables above
+were not made again for this abstract.

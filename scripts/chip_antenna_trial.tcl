@@ -1,5 +1,6 @@
 set abstract [expr {[info exists ::env(ABSTRACT)] ? $::env(ABSTRACT) : "build/views/clf.lef"}]
-set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/chip_antenna"}]
+# the kit's deck takes a relative report path from the layout's folder
+set out [file normalize [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/chip_antenna"}]]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
 file mkdir $out
 set_thread_count 2
