@@ -276,8 +276,10 @@ the readies fall may be OKAY or SLVERR. A register write answered SLVERR
 leaves the register at its reset value. A write of which only AW or only W
 had been taken waits and is executed normally after the reset.
 
-The core reset ends at the second ``clk`` edge after its synchronizer
-releases (the fourth after ``rst_n`` rises, the fifth when late). When
+Once the synchronizer has taken a fall of ``rst_n``, the exchange completes
+however soon ``rst_n`` rises again, so the minimum of 4 ``clk`` cycles only
+has to cover the synchronizer. The core reset ends at the second ``clk``
+edge after its synchronizer releases (the fourth after ``rst_n`` rises, the fifth when late). When
 ``aresetn`` is released later, the core reset ends at the first ``clk`` edge
 after the third ``aclk`` edge after ``aresetn`` rises (the fourth when late).
 The readies rise within 8 ``aclk`` cycles after both pins are high (9 when a
