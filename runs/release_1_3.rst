@@ -235,6 +235,10 @@ fast corner at 140 MHz (revision B +0.094 and +0.064 ns), and +0.184 and
 Not done
 --------
 
-The build was not repeated from a clean clone, so no second run confirms
-its figures. The survivors' port-by-port comparison was not repeated on the
+The build was not repeated from a clean clone to the end. The CI run on a
+fresh clone of ``27a3390`` rebuilt the 140 MHz grade through global
+placement at the build's 8 threads, and its synthesis, floorplan and global
+placement databases equal the build's byte for byte (SHA-1), as do its
+synthesized netlists of the other three levels. The stages after global
+placement and sign-off were run once only. The survivors' port-by-port comparison was not repeated on the
 changed RTL.
