@@ -83,6 +83,9 @@ Release 1.2. These stay open or weak:
   glitches (DR-26).
 - Sign-off takes the direct clear of the response flops by `aresetn` on its
   written reason and does not verify it (crossing scheme `other`).
+- In test mode both resets bypass their synchronizers and the link reset
+  exchange, so `rst_n` alone resets the core while the AXI port is still
+  open. The tester changes the resets only with the clocks stopped.
 - OpenROAD's antenna check at a chip top reads the abstract's gate and
   diffusion areas but not its partial metal areas, so the chip must run the
   kit's antenna deck (runs, Chip-level antenna trial of the block abstract;
