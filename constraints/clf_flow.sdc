@@ -1,5 +1,6 @@
 # Scan shift paths are timed as functional paths here, so that the flow
-# repairs their hold. Sign-off holds the test pins in each mode.
+# repairs their hold. Sign-off holds test_mode in both modes and scan_en in
+# func.
 set ::clf_test_pins_free 1
 source constraints/clf_func.sdc
 

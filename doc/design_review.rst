@@ -108,8 +108,8 @@ are named by their plusargs.
      - high
      - The AXI side keeps its accepted requests through a core reset and
        answers them SLVERR. All three readies stay low during either reset,
-       and the core reset acts only at the ``clk`` edge after the AXI side
-       has dropped them.
+       and the core reset acts only once the AXI side has dropped them, at
+       the edge given in the Interface document (Resets).
      - ``test=reset_core``, with a request offered at every ``clk`` cycle
        around the fall of ``rst_n`` at both ``aclk`` phases
    * - DR-12

@@ -256,9 +256,8 @@ feeds a two-flop synchronizer in its own clock domain, and the reset acts
 inside only after that synchronizer, so both clocks must run while either
 reset is asserted. The exception is ``aresetn``, which also clears
 ``s_axi_bvalid``, ``s_axi_rvalid`` and their response and data outputs
-directly, as AXI requires. A core reset acts two or three ``clk`` cycles
-after its synchronizer, once the AXI port is closed (Interface document,
-Resets). Each pin must stay low for at least its minimum time, given there.
+directly, as AXI requires. A core reset acts once the AXI port is closed,
+at the ``clk`` edge given in the Interface document (Resets). Each pin must stay low for at least its minimum time, given there.
 The wires from the reset pins are bounded to one ``clk`` period inside the
 block, and the pins carry no hold check. In test mode both resets bypass
 their synchronizers and must change only while the clocks are stopped.

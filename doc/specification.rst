@@ -453,9 +453,10 @@ their release needs no synchronizer. Whether a complete request has been
 answered is kept in flags of its own on the synchronized reset, because a
 write whose response the pin has cleared would otherwise be issued to the
 core a second time. The port must also be closed before the core is reset.
-A core reset first raises the core's link reset, the AXI side answers with
-its own and drops its readies at that ``aclk`` edge, and only at the next
-``clk`` edge does ``clf_regs`` reset the rest of the core. An AXI reset alone
+A core reset first raises the core's link reset. The AXI side answers at
+its next ``aclk`` edge by raising its own and dropping its readies (in an
+AXI reset both are so already), and only at the next ``clk`` edge does
+``clf_regs`` reset the rest of the core. An AXI reset alone
 leaves the core running. ``test_mode`` bypasses the reset synchronizers and
 this exchange. The effect of each reset alone, the edge at which the core
 reset acts and the minimum lengths are given in the Interface document

@@ -24,8 +24,10 @@ reset, and the AXI side dropped its readies only at the next ``aclk`` edge,
 so AW, W and AR could be taken one or two ``clk`` cycles into the core
 reset, and such a write was answered SLVERR. The core reset now acts at the
 ``clk`` edge after the AXI side has answered with its own link reset, at
-which it drops its readies: the fourth or fifth ``clk`` edge after ``rst_n``
-falls, against the second before. The flop that releases the core has no
+which it drops its readies. With the AXI side running that is the fourth or
+fifth ``clk`` edge after ``rst_n`` falls, against the second before; when
+the AXI side is already in reset, it is the third (Interface document,
+Resets). The flop that releases the core has no
 asynchronous reset any more, since the held state of the link reset, which
 only a core reset enters, clears it.
 

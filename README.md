@@ -40,10 +40,9 @@ Release 1.3 mends two faults of the AXI port around a reset and times
   response and data fields, as soon as it falls, as AXI requires. Answered
   flags on the synchronized reset keep an answered write from being issued
   to the core again.
-- A core reset acts only at the `clk` edge after the AXI side has dropped
-  its readies, the fourth or fifth edge after `rst_n` falls, so the port
-  takes no transfer while the core is in reset (Interface document,
-  Resets).
+- A core reset acts only once the AXI side has raised its link reset and
+  dropped its readies, so the port takes no transfer while the core is in
+  reset. The Interface document (Resets) gives the edge at which it acts.
 - The sign-off mode `shift` leaves `scan_en` free, so its paths to the scan
   flops, clock gates and `scan_out` gates are timed at the 40 ns scan period
   and appear in the hand-off SDC view.
