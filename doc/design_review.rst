@@ -262,7 +262,10 @@ are named by their plusargs.
        glitches and at least 4 ``aclk`` cycles long. A response presented
        again from the answered flags would carry a cleared response code and
        read data.
-     - none; a pulse below the minimum is outside the interface
+     - ``make formal-axi-reset``: task ``short_pulse`` (one ``aclk`` edge)
+       shows a response raised while the synchronized reset is low, and
+       task ``release`` proves none at the minimum of 4 cycles (runs, AXI
+       reset release proof); the busy channel itself is not tested
    * - DR-27
      - The release of the link reset exchange and the end of the core reset
        are not given, nor when the SLVERR of a core reset comes or whether a

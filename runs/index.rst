@@ -255,3 +255,4 @@ Records
    chip_antenna_trial
    seed_queue_proof
    release_1_3
+   axi_reset_release

@@ -57,7 +57,7 @@ scheme = "other"
 from = ["aresetn"]
 to = ["axi.s_axi_bvalid*", "axi.s_axi_rvalid*", "axi.write_error*", "axi.read_error*", "axi.s_axi_rdata*"]
 modes = ["func"]
-reason = "AXI requires BVALID and RVALID low during reset, so aresetn clears the response flops directly; their next value stays 0 until the synchronized AXI reset releases, so the release cannot change them"
+reason = "AXI requires BVALID and RVALID low during reset, so aresetn clears the response flops directly; their next value stays 0 until the synchronized AXI reset releases, so the release cannot change them; an own proof on the RTL checks this at the interface's minimum pulse (runs, AXI reset release proof)"
 
 [[crossing]]
 scheme = "reset"

@@ -81,7 +81,10 @@ Release 1.2. These stay open or weak:
   the next reset. The Interface document requires `aresetn` free of
   glitches (DR-26).
 - Sign-off takes the direct clear of the response flops by `aresetn` on its
-  written reason and does not verify it (crossing scheme `other`).
+  written reason (crossing scheme `other`) and does not check it. An own
+  proof on the RTL checks the reason at the interface's minimum pulse
+  (runs, AXI reset release proof, `make formal-axi-reset`); it models no
+  late resolution of the synchronizer.
 - In test mode both resets bypass their synchronizers and the link reset
   exchange, so `rst_n` alone resets the core while the AXI port is still
   open. The tester changes the resets only with the clocks stopped.
@@ -221,7 +224,7 @@ The project needs these tools as installed on the build machine:
 - OpenROAD-flow-scripts with OpenROAD and the `ihp-sg13g2` platform
   (`$FLOW_HOME`), and the IHP SG13G2 kit with its SRAM macros (`$PDK_ROOT`).
 - Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Python 3 and GNU patch.
-- SymbiYosys with yosys-abc and Yices, for `make formal` only.
+- SymbiYosys with yosys-abc and Yices, for `make formal` and `make formal-axi-reset`.
 
 ## Layout of the repository
 
@@ -236,7 +239,7 @@ The project needs these tools as installed on the build machine:
 | `flow/` | the flow's settings and Tcl hooks (floorplan, macros, pins, grid, scan, clock, revision B's ECO), and the 150 MHz grade's settings |
 | `scripts/` | the project's own checks and the CI script |
 | `tests/cases/` | bad inputs that each own check must fail on |
-| `formal/` | proofs on the RTL of the seed queue at N = 4 |
+| `formal/` | proofs on the RTL: the seed queue at N = 4, and the release of `aresetn` at the AXI response flops |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and records of the runs that decided something |
@@ -256,7 +259,8 @@ The project needs these tools as installed on the build machine:
     make check-dropin    # the 150 MHz grade's abstracts against the 140 MHz grade's, after both sign-off runs
     make endpoint-classes GRADE=150 # failing setup endpoints by class, with sign-off's constraints
     make liberty-cross-check # the final layout timed with the platform's older Liberty, after sign-off
-    make formal          # the seed queue's proofs on the RTL (SymbiYosys)
+    make formal          # the proofs on the RTL (SymbiYosys), the seed queue's included
+    make formal-axi-reset # the release of aresetn at the AXI response flops (seconds)
     make antenna-trial   # the abstract in a small chip top: OpenROAD's antenna check and the kit's deck
     scripts/ci.sh        # the test command that CI runs
 
