@@ -72,8 +72,11 @@ Release 1.2. These stay open or weak:
 
 - Setup is met with little margin: +3 ps at 140 MHz and +23 ps at
   150 MHz, against +139 and +80 ps in Release 1.2. At 140 MHz the worst
-  path is the enable of the clustering core's region gate copies, which
-  runs through a chain of nine repeaters.
+  path is the enable of the clustering core's region gate copies. It is
+  decoded beside the mark registers, near x = 1,530 um, and crosses 0.8 to
+  1.1 mm through nine repeaters to copies placed near x = 400 to 710 um,
+  whose clock arrives 0.93 ns before the launching register's (Release 1.3
+  build, sign-off setup report and final database). No fix was tried.
 - The edges that the Interface document gives for a late synchronizer are
   not simulated, because the bench has no metastability model (DR-24).
 - An `aresetn` pulse shorter than its minimum can clear a response that the
