@@ -88,7 +88,7 @@ REVB_FINAL_KEY := $(ECO_KEY)
 .PHONY: all synth floorplan gpl place cts grt route final views signoff ci ci-flow placed-odb \
   check-floorplan timing-report clock-report liberty-cross-check picture cell-counts clean-flow \
   checks check-xcheck check-scan check-utilization check-clock check-power check-tm2 check-banks check-cases \
-  revb-sources eco revb revb-views signoff-grade endpoint-classes check-dropin antenna-trial formal formal-axi-reset
+  revb-sources eco revb revb-views signoff-grade endpoint-classes check-dropin antenna-trial formal formal-axi-reset survivor-compare
 
 all: final views revb revb-views check-floorplan timing-report clock-report picture
 
@@ -334,6 +334,19 @@ check-tm2: final
 check-banks: $(CHECK_SOURCES)
 	DESIGN=$(DESIGN) scripts/bank_check.sh
 
+# Each surviving mutant of the default draw, as a patch of rtl/, against the
+# unchanged design at every port (runs, Surviving mutants).
+survivor-compare:
+	status=0; \
+	for patch in tests/survivors/*.diff; do \
+	  copy=build/checks/survivors/$$(basename $$patch .diff); \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && \
+	  patch -s -F0 -d $$copy -p1 < $$patch || { status=1; continue; }; \
+	  echo "=== $$patch"; \
+	  CHECKS_DIR=$$copy scripts/survivor_compare.sh $$copy/rtl || status=1; \
+	done; \
+	exit $$status
+
 # Each own check must fail on its bad input, and for its reason.
 CASES = tests/cases
 check-cases: export CHECKS_DIR = build/checks/cases
@@ -372,6 +385,12 @@ check-cases:
 	patch -s -F0 -d build/checks/cases/read_held -p1 < $(CASES)/bank_check/read_held.patch
 	$(CASES)/expect_fail.sh 'bank [0-7] enabled with A_REN 1 and A_WEN 1' \
 	  env DESIGN=$(CASES)/bank_check/read_held.json scripts/bank_check.sh
+	rm -rf build/checks/cases/caught_0
+	mkdir -p build/checks/cases/caught_0
+	cp -r rtl build/checks/cases/caught_0/
+	patch -s -F0 -d build/checks/cases/caught_0 -p1 < $(CASES)/survivor_compare/caught_0.diff
+	$(CASES)/expect_fail.sh 'link_esum' \
+	  scripts/survivor_compare.sh build/checks/cases/caught_0/rtl
 
 # revision B sources
 # The ECO's RTL and bench changes are patches in eco/, applied to a copy of

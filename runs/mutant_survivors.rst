@@ -62,11 +62,35 @@ The AXI reset change of commit ``7fe1541`` (runs, Release 1.3) leaves the
 default draw with survivors 5, 22, 23, 92 and 97. Survivor 97 is the change
 that was 98 before, the clustering core's term at ``rtl/clf_cluster.v``
 line 146: the same command on the RTL and bench of ``bec2463`` lists it as
-98, with 5, 22, 23 and 92 unchanged. The new RTL adds no survivor. The
-comparison of every port in every cycle below was not repeated on the new
-RTL. Survivor 23 is in ``clf_regs``, whose core reset changed, and its
-reason below was checked again by reading only: the new core reset is taken
-from the held state, which the mutated term does not touch.
+98, with 5, 22, 23 and 92 unchanged. The new RTL adds no survivor.
+
+The port comparison was then repeated on the new RTL, with a script that
+the earlier comparison lacked. ``make survivor-compare`` applies each
+survivor's change, kept as a patch in ``tests/survivors``, to a copy of
+``rtl/``. ``scripts/survivor_compare.sh`` runs the copy under its own module
+names beside the unchanged design in one simulation (``tb/port_compare.sv``).
+The copy's inputs are the bench's design inputs, and all 18 output ports
+are compared at both edges of ``clk`` and ``aclk`` and at every change.
+Verilator draws random initial values from the instance path, so both
+copies could not start alike from random values. Each of the 12 runs
+therefore starts once with every register at 0 and once at 1, as sign-off's
+own bench runs do. On commit ``e14ccb9`` the five survivors gave 0 differing
+cycles in all 24 runs. The unchanged copy also gave 0. Caught mutant 0 of
+the same draw (``accepted[a] & ~records[32*a+31]`` stuck at 1 in
+``clf_output``) differed in 11 of 12 runs from 0 and in all 12 from 1,
+first on ``link_esum``. This case is kept in ``make check-cases``. Each copy
+takes about 40 s on 3 threads.
+
+A scratch monitor of internal nets, not kept, gave the reasons below for
+the new RTL. Survivor 5's ``queue_count`` equalled the design's at every
+``clk`` edge in all 24 runs. The seed queue was empty at each of the 336
+and 130 core resets that ``reset_core`` and ``reset_axi`` give in traffic,
+the shortest lasting 3 edges. Runs from five random starts showed the same
+port differences for survivor 5 as for the unchanged copy, all from the
+random start itself. Survivor 23's ``enter_cleared`` differed on 4 to 3,448
+edges a run, and never at a port. Survivor 97's ``normal_trigger`` never
+differed. This is simulation only; the proof on the clustering core was not
+run again on the new RTL.
 
 The new exact-timing check also catches two hand-made changes of the bypass
 condition that the old bench passed, in which every row goes through the seed

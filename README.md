@@ -103,8 +103,9 @@ Release 1.2. These stay open or weak:
   the kit).
 - Five mutants survive at the default draw (5, 22, 23, 92 and 97). The bank
   enable check catches 22 and 92, and the others are redundant or flushed
-  within the core reset (runs, Surviving mutants). The comparison of every
-  port of each survivor was not repeated on the changed RTL.
+  within the core reset (runs, Surviving mutants). `make survivor-compare`
+  runs each survivor beside the unchanged design over the 12 bench runs,
+  from all-zero and all-one starts, and no output port differed.
 - At N = 4 the seed queue's drop rules and the frame-end term of its bypass
   are never used, which a proof on the RTL shows for every input stream
   (runs, Seed queue proof, `make formal`). The proof's harnesses join the
@@ -235,13 +236,14 @@ The project needs these tools as installed on the build machine:
 |---|---|
 | `rtl/` | the RTL, one module per file, top `clf` |
 | `model/` | the reference model used by the bench, and the seed-count search |
-| `tb/` | the self-checking testbench (twelve runs), and the bank enable check built around it |
+| `tb/` | the self-checking testbench (twelve runs), and the bank enable check and survivor port comparison built around it |
 | `eco/` | revision B's changes to the RTL and the bench, as patches |
 | `designs/` | the design descriptions of revision B and of the 150 MHz grade's two levels |
 | `constraints/` | SDC for the `func` and `shift` modes, the flow's copy, and the 150 MHz grade's period |
 | `flow/` | the flow's settings and Tcl hooks (floorplan, macros, pins, grid, scan, clock, revision B's ECO), and the 150 MHz grade's settings |
 | `scripts/` | the project's own checks and the CI script |
 | `tests/cases/` | bad inputs that each own check must fail on |
+| `tests/survivors/` | the surviving mutants' changes, as patches of `rtl/` |
 | `formal/` | proofs on the RTL: the seed queue at N = 4, and the release of `aresetn` at the AXI response flops |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
@@ -258,6 +260,7 @@ The project needs these tools as installed on the build machine:
     make ci-flow         # through global placement, with the flow's checks
     make check-floorplan # floorplan and scan targets on the placed design
     make check-banks     # bank enables of the RTL over every bench run
+    make survivor-compare # each surviving mutant against the unchanged design at every port
     make check-cases     # each own check on its bad input
     make check-dropin    # the 150 MHz grade's abstracts against the 140 MHz grade's, after both sign-off runs
     make endpoint-classes GRADE=150 # failing setup endpoints by class, with sign-off's constraints
