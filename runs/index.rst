@@ -229,6 +229,17 @@ are estimated from placement or global routing, as the column says.
      - 0
      - 0 (DRC deck)
      - 58.1% utilization
+   * - Release 1.3 repeat from a clean clone
+     - ``7fe1541`` (checkout of ``31ad078``)
+     - ``31ad078``, empty build folder, same commands and thread counts
+     - GDS, full sign-off, own checks and views of all four levels, SIGNOFF PASS
+     - extracted
+     - 140: +0.003, B +0.003; 150: +0.023, B +0.023
+     - 0.00
+     - 140: +0.042, B +0.042; 150: +0.036, B +0.036
+     - 0
+     - 0 (DRC deck)
+     - 58.1% utilization, every database as the build's
 
 Records
 -------

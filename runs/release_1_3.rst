@@ -234,13 +234,46 @@ It reads +0.094 ns of setup at the slow corner and +0.063 ns of hold at the
 fast corner at 140 MHz (revision B +0.094 and +0.064 ns), and +0.184 and
 +0.062 ns at 150 MHz (revision B +0.184 and +0.062 ns).
 
+Repeat from a clean clone
+-------------------------
+
+Commit ``31ad078`` was cloned into an empty folder, with an empty build
+folder, and built with the same two commands as the build (``make final
+revb``, then ``make signoff-grade SIGNOFF_ARGS=--record``, 140 MHz at 8
+threads and 150 MHz at 7, side by side). Its RTL, scripts and settings are
+``7fe1541``'s. Only documents and the first comment of the flow SDC differ,
+and that comment is an input of the synthesis key, so every stage ran
+again. The layouts took 1 h 20 min and the two sign-off runs with their own
+checks and views another 1 h 20 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - compared with the build
+     - result
+   * - sign-off
+     - SIGNOFF PASS at all four levels (29, 30, 29, 30 passed)
+   * - ``runs/signoff.csv`` written by ``--record``
+     - unchanged, all 70 figures equal
+   * - result databases, netlists, DEF and SPEF of the four levels
+     - 57 of 62 files equal byte for byte (SHA-1); the four SPEF files
+       differ only in their ``*DATE`` line
+   * - GDS of the four levels
+     - equal once the dates in the library and structure headers are zeroed
+   * - hand-off views of the four levels
+     - 52 of 62 files equal; the GDS, the SPEF dates and the run times and
+       GDS hashes in ``signoff.json`` differ
+   * - own checks
+     - all passed, with the same figures (for example clock insertion
+       2.425 ns, idle power 13.68%, 6652 flops on the chains at 140 MHz)
+
+The one database that differs is the 150 MHz grade's ``5_1_grt.odb``. Its
+log gives the same figures as the build's, its placement and netlist
+written as DEF are equal, and the detailed route and final databases that
+follow it are equal. Which of its contents differs was not looked into.
+
 Not done
 --------
 
-The build was not repeated from a clean clone to the end. The CI run on a
-fresh clone of ``27a3390`` rebuilt the 140 MHz grade through global
-placement at the build's 8 threads, and its synthesis, floorplan and global
-placement databases equal the build's byte for byte (SHA-1), as do its
-synthesized netlists of the other three levels. The stages after global
-placement and sign-off were run once only. The survivors' port-by-port comparison was not repeated on the
-changed RTL.
+The survivors' port-by-port comparison was repeated on the changed RTL
+later (runs, Surviving mutants).

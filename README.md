@@ -25,9 +25,10 @@ at commit `7fe1541`, built all four levels (`clf`, `clf_revb`, `clf150`,
 `clf150_revb`) from the changed RTL and gave SIGNOFF PASS for each. Every
 own check of the four passed (the bank enable check after a fix, runs,
 Release 1.3), the views of all four were written, and the grade's abstracts
-match the 140 MHz ones (`make check-dropin`). The build was repeated from a
-clean clone only through global placement, where the databases are
-identical, so its layout and sign-off figures come from one run. Release
+match the 140 MHz ones (`make check-dropin`). A repeat from a clean clone
+of `31ad078` (the same RTL and scripts) with an empty build folder gave
+SIGNOFF PASS at all four levels, the same recorded figures and byte-equal
+layout databases (runs, Release 1.3, Repeat from a clean clone). Release
 1.2 (commit `a5d1911`) stays buildable from its commit. `signoff/pending`
 has no open row.
 
