@@ -88,7 +88,7 @@ REVB_FINAL_KEY := $(ECO_KEY)
 .PHONY: all synth floorplan gpl place cts grt route final views signoff ci ci-flow placed-odb \
   check-floorplan timing-report clock-report liberty-cross-check picture cell-counts clean-flow \
   checks check-xcheck check-scan check-utilization check-clock check-power check-tm2 check-banks check-cases \
-  revb-sources eco revb revb-views signoff-grade endpoint-classes check-dropin antenna-trial formal formal-axi-reset survivor-compare
+  revb-sources eco revb revb-views signoff-grade endpoint-classes check-dropin antenna-trial formal formal-resets survivor-compare
 
 all: final views revb revb-views check-floorplan timing-report clock-report picture
 
@@ -233,17 +233,19 @@ signoff:
 	exit $$status
 
 # seed queue proofs on the RTL at N = 4
-formal: formal-axi-reset
+formal: formal-resets
 	rm -rf build/formal/seed_queue*
 	mkdir -p build/formal
 	sby -f -j 3 --prefix build/formal/seed_queue formal/seed_queue.sby
 
-# The release of aresetn at the AXI response flops, which it clears directly
-# (runs, AXI reset release proof). Seconds; also run in CI.
-formal-axi-reset:
-	rm -rf build/formal/axi_reset*
+# The release of aresetn at the AXI response flops, which it clears directly,
+# and the reset edges with late synchronizers (runs, AXI reset release proof;
+# Reset edges proof). Seconds; also run in CI.
+formal-resets:
+	rm -rf build/formal/axi_reset* build/formal/reset_edges*
 	mkdir -p build/formal
 	sby -f -j 3 --prefix build/formal/axi_reset formal/axi_reset.sby
+	sby -f -j 3 --prefix build/formal/reset_edges formal/reset_edges.sby
 
 # chip-level antenna trial of the abstract, with the kit's deck on the
 # merged layout (about 20 minutes)

@@ -242,7 +242,9 @@ are named by their plusargs.
      - The Interface document (Resets) counts each step from the core's
        link reset and gives both phases, nominal and late.
      - ``test=reset_core`` at both phases for the nominal edges. The late
-       case is not simulated, because the bench has no metastability model.
+       edges are proved with a late synchronizer model (``make
+       formal-resets``, runs, Reset edges proof); the bench has no
+       metastability model.
    * - DR-25
      - The Resets table answers every accepted request on a core reset, the
        text only complete ones, so a write with only AW taken would get
@@ -262,7 +264,7 @@ are named by their plusargs.
        glitches and at least 4 ``aclk`` cycles long. A response presented
        again from the answered flags would carry a cleared response code and
        read data.
-     - ``make formal-axi-reset``: task ``short_pulse`` (one ``aclk`` edge)
+     - ``make formal-resets``: task ``short_pulse`` (one ``aclk`` edge)
        shows a response raised while the synchronized reset is low, and
        task ``release`` proves none at the minimum of 4 cycles (runs, AXI
        reset release proof); the busy channel itself is not tested

@@ -1,18 +1,7 @@
-// Harness for the proof that the response flops of clf_axi, which aresetn
-// clears directly, need no synchronizer at the release of aresetn.
-//
-// clf_axi and the AXI-side reset synchronizer of clf_reset are the RTL's
-// own, with test_mode at 0. Every other input is free: aclk toggles at any
-// step, scan_en, the AXI master's signals and the core's answers change at
-// any step. aresetn starts low and, once it has fallen, may rise only after
-// MIN_LOW rising aclk edges (the Interface document, Resets, gives a minimum
-// of 4 aclk cycles).
-//
-// Claim: while the synchronized AXI reset is low, s_axi_bvalid,
-// s_axi_bresp, s_axi_rvalid, s_axi_rresp and s_axi_rdata are 0. The first
-// aclk edge after aresetn rises comes before the synchronizer can release,
-// so the value those flops take there, whether aresetn is seen as released
-// at that edge or not, is 0 and the release cannot make them metastable.
+// While the synchronized AXI reset is low the response outputs must be 0.
+// The first aclk edge after aresetn rises comes before the synchronizer
+// releases, so the flops that aresetn clears directly take 0 there whether
+// they see the release at that edge or not.
 module axi_reset_harness #(
   parameter integer MIN_LOW = 4
 ) (

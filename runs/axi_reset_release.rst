@@ -39,7 +39,7 @@ old value there: this stands for the synchronizer missing a fall that is
 too close to the edge. A first stage that resolves late at a later edge is
 not modelled.
 
-Tasks of ``formal/axi_reset.sby`` (``make formal-axi-reset``, also a CI
+Tasks of ``formal/axi_reset.sby`` (``make formal-resets``, also a CI
 step):
 
 .. list-table::

@@ -267,3 +267,4 @@ Records
    seed_queue_proof
    release_1_3
    axi_reset_release
+   reset_edges_proof

@@ -31,7 +31,7 @@ step() {
 (
   step function signoff run signoff/clf.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 6
   step banks make check-banks
-  step axi_reset make formal-axi-reset
+  step resets make formal-resets
 ) &
 
 (
@@ -64,7 +64,7 @@ wait
 
 passed=0
 failed=0
-for name in function banks axi_reset flow early floorplan cases revb_synth revb_sources revb_early revb_function \
+for name in function banks resets flow early floorplan cases revb_synth revb_sources revb_early revb_function \
   grade_lock grade_synth grade_early grade_revb_synth grade_revb_lock grade_revb_early; do
   status=$(cat "build/ci/$name.status" 2>/dev/null || echo "FAILED: no status, the step did not end")
   echo "=== $name: $(cat "build/ci/$name.command" 2>/dev/null)"

@@ -78,8 +78,11 @@ Release 1.2. These stay open or weak:
   1.1 mm through nine repeaters to copies placed near x = 400 to 710 um,
   whose clock arrives 0.93 ns before the launching register's (Release 1.3
   build, sign-off setup report and final database). No fix was tried.
-- The edges that the Interface document gives for a late synchronizer are
-  not simulated, because the bench has no metastability model (DR-24).
+- The bench has no metastability model, so the edges that the Interface
+  document gives for a late synchronizer are proved on the RTL with a
+  synchronizer model instead, not simulated (runs, Reset edges proof,
+  DR-24). The end of a core reset when `aresetn` rises later is in
+  neither.
 - An `aresetn` pulse shorter than its minimum can clear a response that the
   slave still waits to hand over, and that channel then stays busy until
   the next reset. The Interface document requires `aresetn` free of
@@ -87,7 +90,7 @@ Release 1.2. These stay open or weak:
 - Sign-off takes the direct clear of the response flops by `aresetn` on its
   written reason (crossing scheme `other`) and does not check it. An own
   proof on the RTL checks the reason at the interface's minimum pulse
-  (runs, AXI reset release proof, `make formal-axi-reset`); it models no
+  (runs, AXI reset release proof, `make formal-resets`); it models no
   late resolution of the synchronizer.
 - In test mode both resets bypass their synchronizers and the link reset
   exchange, so `rst_n` alone resets the core while the AXI port is still
@@ -229,7 +232,7 @@ The project needs these tools as installed on the build machine:
 - OpenROAD-flow-scripts with OpenROAD and the `ihp-sg13g2` platform
   (`$FLOW_HOME`), and the IHP SG13G2 kit with its SRAM macros (`$PDK_ROOT`).
 - Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout, Python 3 and GNU patch.
-- SymbiYosys with yosys-abc and Yices, for `make formal` and `make formal-axi-reset`.
+- SymbiYosys with yosys-abc and Yices, for `make formal` and `make formal-resets`.
 
 ## Layout of the repository
 
@@ -245,7 +248,7 @@ The project needs these tools as installed on the build machine:
 | `scripts/` | the project's own checks and the CI script |
 | `tests/cases/` | bad inputs that each own check must fail on |
 | `tests/survivors/` | the surviving mutants' changes, as patches of `rtl/` |
-| `formal/` | proofs on the RTL: the seed queue at N = 4, and the release of `aresetn` at the AXI response flops |
+| `formal/` | proofs on the RTL: the seed queue at N = 4, the release of `aresetn` at the AXI response flops, and the reset edges with late synchronizers |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and records of the runs that decided something |
@@ -267,7 +270,7 @@ The project needs these tools as installed on the build machine:
     make endpoint-classes GRADE=150 # failing setup endpoints by class, with sign-off's constraints
     make liberty-cross-check # the final layout timed with the platform's older Liberty, after sign-off
     make formal          # the proofs on the RTL (SymbiYosys), the seed queue's included
-    make formal-axi-reset # the release of aresetn at the AXI response flops (seconds)
+    make formal-resets   # reset proofs: aresetn's release at the AXI response flops, reset edges with late synchronizers (seconds)
     make antenna-trial   # the abstract in a small chip top: OpenROAD's antenna check and the kit's deck
     scripts/ci.sh        # the test command that CI runs
 
