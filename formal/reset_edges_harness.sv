@@ -13,8 +13,7 @@ module reset_edges_harness (
   input  wire [13:0] s_axi_araddr,
   input  wire        s_axi_arvalid,
   input  wire        s_axi_rready,
-  input  wire        bank_done,
-  input  wire [31:0] bank_rdata,
+  input  wire [287:0] bank_dout,
   input  wire        frame_accepted,
   input  wire        sum_sent,
   input  wire        sum_sent_sel,
@@ -56,6 +55,14 @@ module reset_edges_harness (
   wire [31:0] s_axi_rdata;
   wire [1:0]  s_axi_rresp;
   wire        s_axi_rvalid;
+  wire        bank_req;
+  wire        bank_write;
+  wire [3:0]  bank_sel;
+  wire [7:0]  bank_addr;
+  wire [31:0] bank_wdata;
+  wire [3:0]  bank_wstrb;
+  wire        bank_done;
+  wire [31:0] bank_rdata;
 
   clf_reset reset (
     .clk             (clk),
@@ -84,12 +91,12 @@ module reset_edges_harness (
     .axi_link_cleared  (axi_link_cleared),
     .core_link_reset   (core_link_reset),
     .core_link_cleared (core_link_cleared),
-    .bank_req          (),
-    .bank_write        (),
-    .bank_sel          (),
-    .bank_addr         (),
-    .bank_wdata        (),
-    .bank_wstrb        (),
+    .bank_req          (bank_req),
+    .bank_write        (bank_write),
+    .bank_sel          (bank_sel),
+    .bank_addr         (bank_addr),
+    .bank_wdata        (bank_wdata),
+    .bank_wstrb        (bank_wstrb),
     .bank_done         (bank_done),
     .bank_rdata        (bank_rdata),
     .run               (),
@@ -105,6 +112,26 @@ module reset_edges_harness (
     .abort_event       (abort_event),
     .drop_events       (drop_events),
     .next_frame_number (next_frame_number)
+  );
+
+  clf_memctl memctl (
+    .clk        (clk),
+    .core_rst_n (core_rst_n),
+    .bank_req   (bank_req),
+    .bank_write (bank_write),
+    .bank_sel   (bank_sel),
+    .bank_addr  (bank_addr),
+    .bank_wdata (bank_wdata),
+    .bank_wstrb (bank_wstrb),
+    .bank_done  (bank_done),
+    .bank_rdata (bank_rdata),
+    .mem_addr   (),
+    .mem_din    (),
+    .mem_bm     (),
+    .mem_men    (),
+    .mem_wen    (),
+    .mem_ren    (),
+    .bank_dout  (bank_dout)
   );
 
   clf_axi axi (
@@ -152,6 +179,7 @@ module reset_edges_harness (
   reg  core_sync_past;
   reg  axi_sync_past;
   reg  released_past;
+  reg  s_axi_awready_past;
   wire clk_rise = started && clk && !clk_past;
   wire aclk_rise = started && aclk && !aclk_past;
   wire readies = s_axi_awready || s_axi_wready || s_axi_arready;
@@ -186,6 +214,21 @@ module reset_edges_harness (
   reg  [3:0] axi_fall_edges;
   wire [3:0] axi_fall_now = axi_fall_edges + {3'd0, aclk_rise && axi_fall_edges != 4'd15};
 
+  // the core reset's end when aresetn rises after rst_n
+  reg        axi_rising = 1'b0;
+  reg        axi_rise_clean;
+  reg  [3:0] axi_release_edge;
+  reg  [3:0] axi_rise_edges;
+  wire [3:0] axi_rise_now = axi_rise_edges + {3'd0, aclk_rise && axi_rise_edges != 4'd15};
+
+  // readies after both pins are high, following an AXI reset
+  reg        both_high = 1'b0;
+  reg        axi_reset_seen = 1'b0;
+  reg        both_clean;
+  reg  [3:0] both_edges;
+  wire [3:0] both_now = both_edges + {3'd0, aclk_rise && both_edges != 4'd15};
+  wire       valids = s_axi_awvalid || s_axi_wvalid || s_axi_arvalid;
+
   reg        settled = 1'b0;
 
   always @($global_clock) begin
@@ -197,6 +240,7 @@ module reset_edges_harness (
     core_sync_past <= core_rst_sync_n;
     axi_sync_past <= axi_rst_sync_n;
     released_past <= core_rst_n;
+    s_axi_awready_past <= s_axi_awready;
     core_low_edges <= rst_n ? 4'd0 : core_low_now;
     axi_low_edges <= aresetn ? 4'd0 : axi_low_now;
 
@@ -237,6 +281,32 @@ module reset_edges_harness (
       axi_fall_edges <= axi_fall_now;
       if (aresetn) axi_falling <= 1'b0;
       if (axi_sync_past && !axi_rst_sync_n) axi_sync_edge <= axi_fall_now;
+    end
+
+    if (started && !aresetn_past && aresetn) begin
+      axi_rising <= 1'b1;
+      axi_rise_clean <= settled && rst_n && core_rst_sync_n && !core_rst_n;
+      axi_rise_edges <= 4'd0;
+      axi_release_edge <= 4'd15;
+    end else if (axi_rising) begin
+      axi_rise_edges <= axi_rise_now;
+      if (!aresetn || !rst_n) axi_rise_clean <= 1'b0;
+      if (!axi_sync_past && axi_rst_sync_n) axi_release_edge <= axi_rise_now;
+      if (!released_past && core_rst_n) axi_rising <= 1'b0;
+    end
+
+    if (!aresetn) axi_reset_seen <= 1'b1;
+    if (started && rst_n && aresetn && !(rst_n_past && aresetn_past)) begin
+      both_high <= 1'b1;
+      both_clean <= settled && (axi_reset_seen || !aresetn_past) && !valids;
+      both_edges <= 4'd0;
+    end else if (both_high) begin
+      both_edges <= both_now;
+      if (!rst_n || !aresetn || valids) both_clean <= 1'b0;
+      if (both_now == 4'd15 || !rst_n || !aresetn) begin
+        both_high <= 1'b0;
+        axi_reset_seen <= !aresetn;
+      end
     end
 
     if (started && !released_past && core_rst_n) settled <= 1'b1;
@@ -295,6 +365,21 @@ module reset_edges_harness (
       assert (rise_now == release_edge + 4'd2);
     end
 
+    // aresetn released later: the core reset ends at the first clk edge
+    // after the third aclk edge after the rise, the fourth when late
+    if (axi_rising && axi_rise_clean && !axi_sync_past && axi_rst_sync_n) begin
+      assert (axi_rise_now == 4'd2 || axi_rise_now == 4'd3);
+    end
+    if (axi_rising && axi_rise_clean && !released_past && core_rst_n) begin
+      assert (clk_rise && !aclk_rise && axi_rise_edges == axi_release_edge + 4'd1);
+    end
+
+    // readies high within 8 aclk cycles after both pins are high, 9 when
+    // a synchronizer is late, with no request offered meanwhile
+    if (both_high && both_clean && both_now >= 4'd9) begin
+      assert (s_axi_awready && s_axi_wready && s_axi_arready);
+    end
+
     // AXI reset: readies low from the second aclk edge, the third when late
     if (axi_falling && axi_sync_past && !axi_rst_sync_n) begin
       assert (axi_fall_now == 4'd2 || axi_fall_now == 4'd3);
@@ -311,6 +396,9 @@ module reset_edges_harness (
     cover (falling && axi_down && !aresetn && released_past && !core_rst_n && core_sync_edge == 4'd2);
     cover (falling && axi_down && !aresetn && released_past && !core_rst_n && core_sync_edge == 4'd3);
     cover (rising && rise_clean && !released_past && core_rst_n && release_edge == 4'd3);
+    cover (axi_rising && axi_rise_clean && !released_past && core_rst_n && axi_release_edge == 4'd2);
+    cover (axi_rising && axi_rise_clean && !released_past && core_rst_n && axi_release_edge == 4'd3);
+    cover (both_high && both_clean && aclk_rise && both_now == 4'd6 && !s_axi_awready_past && s_axi_awready);
   end
 
 endmodule

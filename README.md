@@ -81,8 +81,7 @@ Release 1.2. These stay open or weak:
 - The bench has no metastability model, so the edges that the Interface
   document gives for a late synchronizer are proved on the RTL with a
   synchronizer model instead, not simulated (runs, Reset edges proof,
-  DR-24). The end of a core reset when `aresetn` rises later is in
-  neither.
+  DR-24).
 - An `aresetn` pulse shorter than its minimum can clear a response that the
   slave still waits to hand over, and that channel then stays busy until
   the next reset. The Interface document requires `aresetn` free of
