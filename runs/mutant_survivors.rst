@@ -89,8 +89,10 @@ the shortest lasting 3 edges. Runs from five random starts showed the same
 port differences for survivor 5 as for the unchanged copy, all from the
 random start itself. Survivor 23's ``enter_cleared`` differed on 4 to 3,448
 edges a run, and never at a port. Survivor 97's ``normal_trigger`` never
-differed. This is simulation only; the proof on the clustering core was not
-run again on the new RTL.
+differed. This is simulation only, and the proof on the clustering core
+was not run again. Since the commit that recorded it (``59936a0``) the RTL
+has changed only in ``clf.v``, ``clf_axi.v`` and ``clf_regs.v``, so the
+clustering core it read is the same.
 
 The new exact-timing check also catches two hand-made changes of the bypass
 condition that the old bench passed, in which every row goes through the seed
