@@ -56,7 +56,7 @@ FLOORPLAN_INPUTS = flow/layout.mk flow/tracks.tcl flow/routing_layers.tcl flow/p
 GPL_INPUTS = flow/global_place_hook.tcl flow/read_registers.tcl flow/scan_stitch.tcl
 PLACE_INPUTS =
 CTS_INPUTS = flow/clock.mk flow/clock_tree.tcl flow/cts_repair.tcl
-GRT_INPUTS = flow/route.mk flow/global_route.tcl flow/route_repair.tcl
+GRT_INPUTS = flow/route.mk flow/global_route.tcl flow/route_repair.tcl flow/antenna_diodes.tcl
 ROUTE_INPUTS = flow/route_hold.tcl flow/extract.tcl
 FINAL_INPUTS =
 
@@ -79,7 +79,7 @@ REVB_RESULTS = $(WORK)/results/ihp-sg13g2/clf/$(REVB_FOLDER)
 REVB_REPORTS = $(WORK)/reports/ihp-sg13g2/clf/$(REVB_FOLDER)
 REVB_LOGS = $(WORK)/logs/ihp-sg13g2/clf/$(REVB_FOLDER)
 BASE_RESULTS = $(WORK)/results/ihp-sg13g2/clf/$(BASE_FOLDER)
-ECO_INPUTS = flow/eco_revb.tcl
+ECO_INPUTS = flow/eco_revb.tcl flow/antenna_diodes.tcl
 REVB_SYNTH_KEY := $(shell (echo $(SYNTH_KEY); awk '/^--- /{keep = 0} /^\+\+\+ b\/rtl\//{keep = 1} keep' /dev/null eco/*.patch) | \
   sha256sum | cut -c1-16)
 ECO_KEY := $(call chain,$(FINAL_KEY) $(REVB_SYNTH_KEY),$(ECO_INPUTS))
@@ -87,7 +87,7 @@ REVB_FINAL_KEY := $(ECO_KEY)
 
 .PHONY: all synth floorplan gpl place cts grt route final views signoff ci ci-flow placed-odb \
   check-floorplan timing-report clock-report liberty-cross-check picture cell-counts clean-flow \
-  checks check-xcheck check-scan check-utilization check-clock check-power check-tm2 check-banks check-cases \
+  checks check-xcheck check-scan check-utilization check-clock check-power check-tm2 check-banks check-antenna check-cases \
   revb-sources eco revb revb-views signoff-grade endpoint-classes check-dropin antenna-trial formal formal-resets survivor-compare
 
 all: final views revb revb-views check-floorplan timing-report clock-report picture
@@ -302,7 +302,7 @@ export CHECKS_DIR
 
 checks:
 	status=0; \
-	for check in xcheck scan utilization clock power tm2 banks; do \
+	for check in xcheck scan utilization clock power tm2 banks antenna; do \
 	  echo "=== check-$$check"; \
 	  $(SUBMAKE) VARIANT=$(VARIANT) check-$$check || { status=1; echo "=== check-$$check FAILED"; }; \
 	done; \
@@ -332,6 +332,12 @@ check-power: final $(CHECK_SOURCES)
 check-tm2: final
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(RESULTS)/6_final.gds
 
+# the kit's antenna rules on the final GDS with the macros' own metal and
+# gates, a diode counted only from the metal that joins it (about half an
+# hour; judged again without a new run while the GDS is unchanged)
+check-antenna: final
+	scripts/antenna_gds.sh $(RESULTS)/6_final.gds clf $(RESULTS)/6_final.odb
+
 # bank enables of the RTL over every bench run
 check-banks: $(CHECK_SOURCES)
 	DESIGN=$(DESIGN) scripts/bank_check.sh
@@ -360,6 +366,7 @@ check-cases:
 	$(PYTHON_EXE) $(CASES)/abstract_compare/make_lef.py
 	$(PYTHON_EXE) $(CASES)/utilization/make_def.py
 	$(PYTHON_EXE) $(CASES)/view_corners/make_libs.py
+	$(PYTHON_EXE) $(CASES)/antenna_gds/make_gds.py
 	for case in clock_insertion/late_clock utilization/dense; do \
 	  DEF=$(CASES)/$$case.def ODB=build/checks/cases/$$(basename $$case).odb \
 	    openroad -no_init -no_splash -exit $(CASES)/def_to_odb.tcl >/dev/null || exit 1; \
@@ -377,6 +384,9 @@ check-cases:
 	$(CASES)/expect_fail.sh 'out of corner order [1-9]' \
 	  $(PYTHON_EXE) scripts/view_corners.py build/checks/cases/view_slow.lib \
 	    build/checks/cases/view_typ.lib build/checks/cases/view_fast_as_slow.lib
+	$(CASES)/expect_fail.sh 'Ant.b_Metal1 markers 1$$' \
+	  scripts/antenna_gds.sh $(CASES)/antenna_gds/joined_high.gds joined_high
+	scripts/antenna_gds.sh $(CASES)/antenna_gds/joined_low.gds joined_low
 	$(CASES)/expect_fail.sh 'limits 45 to 55 %' \
 	  env ODB=build/checks/cases/dense.odb openroad -no_init -no_splash -exit scripts/utilization.tcl
 	$(CASES)/expect_fail.sh 'unknown control output samples [1-9]' \
@@ -491,8 +501,11 @@ liberty-cross-check: final
 clock-report: cts
 	$(ORFS) run RUN_SCRIPT=flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report CORNERS=slow
 
+# The second picture is the antenna diodes beside bank 4's address and
+# control pins.
 picture: final
 	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_final.gds $(REPORTS)/clf_routed.png
+	$(PYTHON_EXE) flow/diode_picture.py $(RESULTS)/6_final.gds $(REPORTS)/clf_diodes.png 1640 112 1700 150
 ifeq ($(VARIANT),revb)
 	$(PYTHON_EXE) flow/eco_picture.py $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(REPORTS)/clf_eco.png
 endif

@@ -619,6 +619,25 @@ long edges, where the rows are cut. Soft placement blockages fill the 5.28 um
 gaps inside each pair, because a cell there could reach neither neighbour's
 pins.
 
+A gate counts a driver's or a diode's diffusion only from the metal layer
+that joins it. The macros' input gates lie inside the macros, whose own wire
+takes up to 41% of the kit's antenna ratio of 200 before the route adds any,
+and OpenROAD's antenna check does not see that wire. A gate on a net driven
+by a macro output or by an input port meets its driver only through the
+macro's metal or the chip's. So each macro input has an
+``sg13g2_antennanp`` diode beside its pin, one row out from the halo, and
+each gate input on a net that a macro output or an input port drives has a
+diode beside its cell (``flow/antenna_diodes.tcl``). That is 1,386 diodes at
+the macro pins, 288 on the loads of the macros' outputs and 280 on the loads
+of the input ports. They are placed before global routing with every other
+cell locked, and the rule is applied again after the hold repair and in the
+revision B ECO, so that a net which a repair or the ECO makes gets its diodes
+too. A stage fails when a pin has no diode on its net within 40 um. The
+router's own antenna repair still runs after detailed routing for the nets
+whose drivers and gates both lie in the block. The final GDS is checked with
+the kit's antenna rules, a diode counted only from the metal that joins it
+(``make check-antenna``).
+
 Regions
 ~~~~~~~
 

@@ -352,6 +352,17 @@ foreach entry $lanes {
   [$dead findITerm D] connect $previous
   utl::info FLW 980 [format "lane %d: spare bit over %.0f um with %d repeaters" $lane [ord::dbu_to_microns $length] $stages]
 }
+
+# antenna diodes for any new load of a macro output or an input port
+# (flow/antenna_diodes.tcl), on fillers like the other new cells
+source flow/antenna_diodes.tcl
+set added_diodes [add_diodes eco_antenna_diode]
+foreach entry $added_diodes {
+  lassign $entry kind diode iterm
+  lappend new_cells $diode
+  place_on_fillers $diode
+  touch [$iterm getNet]
+}
 global_connect
 
 foreach inst [$block getInsts] {
@@ -367,6 +378,8 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+report_diodes "ECO" $added_diodes
+check_diodes "ECO"
 
 # global route of the changed nets
 dict for {name net} $changed_nets {
@@ -408,6 +421,7 @@ while {[check_antennas] && $antenna_rounds < 3} {
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+check_diodes "ECO after detailed route"
 
 # fill
 filler_placement $::env(FILL_CELLS)

@@ -65,6 +65,14 @@ repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(
 detailed_placement
 check_placement -verbose
 
+# A net that the repair split or made gets its antenna diodes here, before
+# it is routed (flow/antenna_diodes.tcl).
+source flow/antenna_diodes.tcl
+set added_diodes [add_diodes antenna_diode]
+place_diodes $added_diodes 1
+report_diodes "after hold repair" $added_diodes
+check_diodes "after hold repair"
+
 # Every net of a changed cell loses its wires and is routed again.
 set changed_nets [dict create]
 set changed_cells 0
@@ -102,6 +110,8 @@ while {[check_antennas] && $antenna_rounds < 3} {
   detailed_route {*}$route_args
   incr antenna_rounds
 }
+
+check_diodes "after detailed route"
 
 read_routed_parasitics route_hold_after
 report_hold "after repair"
