@@ -73,25 +73,29 @@ kit's files (Release 1.1 run). The kit's figures are the ones that the
 block is signed off with.
 
 Every signal pin of the abstract carries antenna data:
-``ANTENNAGATEAREA`` on inputs, ``ANTENNADIFFAREA`` on outputs, and
-``ANTENNAPARTIALMETALAREA`` for each layer of the pin's net inside the block.
-The gate and diffusion areas are the sums of the kit's figures for the cell
-pins on the net, given on the layer of the pin's own shape (runs, Antenna
-data in the block abstract).
+``ANTENNAGATEAREA`` on inputs, ``ANTENNADIFFAREA`` on outputs and on the
+inputs whose loads have antenna diodes, and ``ANTENNAPARTIALMETALAREA`` for
+each layer of the pin's net inside the block. The gate and diffusion areas
+are the sums of the kit's figures for the cell pins on the net, given on the
+layer of the pin's own shape (runs, Antenna data in the block abstract).
+
+Each gate that an input pin drives has an ``sg13g2_antennanp`` diode beside
+its cell (specification, Macros), so each of the 280 inputs with a load
+carries ``ANTENNADIFFAREA 2.0154``; the four address pins without a load
+carry none. The diode protects the gate from a chip wire only if the
+block's route joins it to the gate on a layer no higher than the one on
+which the chip's wire meets the pin. That held on every net of the trial
+below, by the stricter deck, but it is not guaranteed for every pin.
 
 OpenROAD's ``check_antennas`` and ``repair_antennas`` at the chip top read
 the gate and diffusion areas but not the partial metal areas (runs,
-Chip-level antenna trial of the block abstract). A chip net into a pin whose
-gate is joined on the pin's own layer can therefore pass them and still
-break the kit's rule in the merged GDS. In that trial, a 249 um Metal2 wire
-into ``scan_en`` read 158.6 against the limit of 200 in OpenROAD and 243.2
-in the kit's antenna deck. The chip must run the kit's antenna deck on the
-merged GDS, or repair with a margin that covers the block's own metal.
-That metal adds up to about 100 (half the limit) to the ratio of the pins
-that the trial looked at, and a repair with such a margin was not tried. On
-pins whose gate is joined only above the pin's layer, the abstract errs the
-other way, and OpenROAD may insert diodes that the deck shows are not
-needed.
+Chip-level antenna trial of the block abstract). On the Release 1.4
+abstract, no net of that trial broke a rule in OpenROAD's check, and the
+kit's antenna deck found no marker on the merged GDS, where the Release 1.2
+abstract, without the input diodes, had given 243.2 against 200 on a
+249 um Metal2 wire into ``scan_en``. The chip should still run the kit's
+antenna deck on the merged GDS, with a diode counted only from the metal
+that joins it, as ``make check-antenna`` does on the block.
 
 Outline and pins
 ----------------
@@ -186,7 +190,7 @@ than its ``clk`` edge adds to the setup slack of paths from ``clk`` to
 ``aclk`` and takes the same from their hold slack, and the reverse holds for
 paths from ``aclk`` to ``clk``. The slacks are those of sign-off's layout,
 parasitics and constraints, uncertainty included, in both revisions and in
-both modes (``reports/clock_alignment_*.rpt`` of the views, Release 1.3
+both modes (``reports/clock_alignment_*.rpt`` of the views, Release 1.4
 build).
 
 .. list-table:: Worst slack between the clocks, ``func`` mode (ps)
@@ -201,47 +205,47 @@ build).
      - bounds
    * - ``clk`` to ``aclk``
      - setup
-     - 2225
-     - 2927
-     - 2222
-     - 2927
+     - 2282
+     - 2945
+     - 2279
+     - 2944
      - how early ``aclk`` may be
    * - ``clk`` to ``aclk``
      - hold
-     - 565
-     - 166
-     - 566
-     - 166
+     - 536
+     - 155
+     - 537
+     - 155
      - how late ``aclk`` may be
    * - ``aclk`` to ``clk``
      - setup
-     - 2992
-     - 5372
-     - 2994
-     - 5372
+     - 2959
+     - 5376
+     - 2961
+     - 5376
      - how late ``aclk`` may be
    * - ``aclk`` to ``clk``
      - hold
-     - 449
-     - 161
-     - 448
-     - 159
+     - 464
+     - 169
+     - 463
+     - 169
      - how early ``aclk`` may be
 
-The ``aclk`` pin's edge may therefore arrive at most 166 ps after and at most
-159 ps before the matching ``clk`` edge, at every corner. Both limits are
+The ``aclk`` pin's edge may therefore arrive at most 155 ps after and at most
+169 ps before the matching ``clk`` edge, at every corner. Both limits are
 set by hold at the fast corner. In ``shift`` mode the hold slacks are the
 same and the setup slacks larger. The window holds for the views of the
-Release 1.3 build, and each rebuild of the layout has its own. The 150 MHz
-grade allows 176 ps after and 198 ps before (runs, Release 1.3).
+Release 1.4 build, and each rebuild of the layout has its own. The 150 MHz
+grade allows 167 ps after and 172 ps before (runs, Release 1.4).
 
 Insertion delay from either clock pin to the registers is at most 2.7 ns at
 the slow corner, to match the deserializers' capture flops. The ``aclk`` tree
-is balanced against the ``clk`` tree. In the Release 1.3 build the latest
-sink is at 2.425 ns on ``clk`` and 1.944 ns on ``aclk`` at the slow corner
+is balanced against the ``clk`` tree. In the Release 1.4 build the latest
+sink is at 2.411 ns on ``clk`` and 1.944 ns on ``aclk`` at the slow corner
 (1.943 ns in revision B). The mean arrival at the registers, from which the
-port budgets count, is 1.994 ns on ``clk`` (1.995 ns in revision B) and
-1.753 ns on ``aclk`` (1.752 ns). The specification (Clock structure) gives the tree's
+port budgets count, is 1.986 ns on ``clk`` (1.987 ns in revision B) and
+1.771 ns on ``aclk`` (1.771 ns). The specification (Clock structure) gives the tree's
 figures.
 
 During scan shift both pins must carry the same 25 MHz clock in phase, so
@@ -277,7 +281,7 @@ Scan
 ----
 
 The block has full scan in 8 chains, from ``scan_in[7:0]`` to
-``scan_out[7:0]`` on the south edge. In revision A of the Release 1.3 build
+``scan_out[7:0]`` on the south edge. In revision A of the Release 1.4 build
 the chains hold 6,652 flops, 832 in the odd chains and 831 in the even ones,
 and chain 7 passes from the ``clk`` tree to the ``aclk`` tree through the one
 lockup latch. Revision B's chains hold 831 to 835 flops (Revision B).
@@ -322,9 +326,10 @@ Its timing views and constraints are at 150 MHz: ``clk`` at 6.666 ns and
 ``aclk`` at 13.332 ns, divided by two at the chip top with the phase given
 under Clocks. The port budgets outside the block are the same in ns, so the
 chip must meet the same input and output delays at the shorter period. The
-other rules of these notes apply unchanged. In the Release 1.3 build the
-latest sink is at 2.492 ns on ``clk`` at the slow corner in both revisions,
-and the mean arrival at the registers, from which the port budgets count, is
-1.999 ns on ``clk`` and 1.720 ns on ``aclk`` (1.719 ns in revision B). The alignment window of the two
+other rules of these notes apply unchanged. In the Release 1.4 build the
+latest sink is at 2.500 ns on ``clk`` at the slow corner (2.499 ns in
+revision B), and the mean arrival at the registers, from which the port
+budgets count, is 2.006 ns on ``clk`` and 1.702 ns on ``aclk`` in both
+revisions. The alignment window of the two
 clock pins is read from ``reports/clock_alignment_*.rpt`` of the grade's
 views in the same way as for the 140 MHz block.

@@ -1111,10 +1111,10 @@ after detailed routing uses only ``sg13g2_buf_4`` and larger buffers, with
 the fanout bound lifted so that no net is split for its antenna diodes. No
 clock leaf is skewed on purpose, and no gate copy was added. The clock tree
 of the grade has the same structure as the 140 MHz tree. At the slow corner
-its ``clk`` sinks lie between 1.176 and 2.492 ns and its ``aclk`` sinks
-between 1.671 and 1.891 ns. At the fast corner the ``clk`` sinks lie between
-0.472 and 0.955 ns. Sign-off gives 0.593 ns of skew between registers and a
-worst clock-pin slew of 116.3 ps at the typical corner. These figures are
-from revision A of the Release 1.3 build, whose setup slack is +0.023 ns and
-whose hold slack at the fast corner is +0.036 ns inside the block and
-+0.062 ns at the bank inputs.
+its ``clk`` sinks lie between 1.186 and 2.500 ns and its ``aclk`` sinks
+between 1.681 and 1.865 ns. At the fast corner the ``clk`` sinks lie between
+0.481 and 0.964 ns. Sign-off gives 0.594 ns of skew between registers and a
+worst clock-pin slew of 124.2 ps at the typical corner. These figures are
+from revision A of the Release 1.4 build, whose setup slack is +0.009 ns and
+whose hold slack at the fast corner is +0.042 ns inside the block and
++0.068 ns at the bank inputs.

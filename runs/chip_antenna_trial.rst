@@ -384,3 +384,28 @@ folder. The script now makes the output folder absolute. In the second run
 ``scan_port`` and ``reset_driver``, as on the Release 1.2 abstract, and the
 kit's deck found 0 markers on the repaired chip. The per-net tables above
 were not made again for this abstract.
+
+Release 1.4 abstract
+--------------------
+
+``make antenna-trial`` was run on the abstract of revision A in the Release
+1.4 build (runs, Antenna diodes beside the macros). Each of its 280 inputs
+with a load now carries ``ANTENNADIFFAREA 2.0154``, the diffusion of the
+diode beside each gate that the pin drives, so the limit on those nets is
+the technology LEF's 40,308 instead of 200. The first route gave::
+
+    first route: 0 nets break a rule with the abstract's antenna data, 3 without
+    kit antenna deck: 0 markers
+
+The three nets are the outputs, read with the stripped abstract.
+``repair_antennas`` therefore added no diode; ``scan_port`` now reads 234.03
+against 40,308 on Metal2. The kit's deck found no marker on the merged GDS.
+The stricter copy of the deck that ``make check-antenna`` runs, which counts
+a diode only from the metal that joins it, was run once on the same GDS::
+
+    CHECKS_DIR=... scripts/antenna_gds.sh build/chip_antenna/chip.gds chip build/chip_antenna/repaired.odb
+
+It ran in 484 s and gave 0 markers. So in this trial each chip wire into an
+input reached its gate only together with, or after, that gate's diode. The
+per-net tables above were not made again for this abstract, and the Hand
+check and the layout query above describe the Release 1.2 abstract.

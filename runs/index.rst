@@ -240,6 +240,17 @@ are estimated from placement or global routing, as the column says.
      - 0
      - 0 (DRC deck)
      - 58.1% utilization, every database as the build's
+   * - Release 1.4 build, four levels
+     - ``7fe1541``, revision B with ``eco/rtl.patch``
+     - ``602f33e``, one build folder, ``make final revb`` at 8 and 7 threads, ``make signoff-grade`` with ``--record`` at 6 and 5
+     - GDS, full sign-off, own checks (GDS antenna check included) and views of all four levels, SIGNOFF PASS
+     - extracted
+     - 140: +0.164, B +0.164; 150: +0.009, B +0.009
+     - 0.00
+     - 140: +0.041, B +0.041; 150: +0.042, B +0.042
+     - 0
+     - 0 (DRC deck), 0 antenna markers
+     - 58.6% utilization
 
 Records
 -------
@@ -268,3 +279,5 @@ Records
    release_1_3
    axi_reset_release
    reset_edges_proof
+   antenna_diodes
+   release_1_4

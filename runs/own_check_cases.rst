@@ -31,6 +31,10 @@ failed as expected.
    * - four-state reset (``scripts/xcheck.sh``)
      - a netlist in which one control register has no reset
      - ``clf_unreset: unknown control output samples 552``
+   * - GDS antenna rules (``scripts/antenna_gds.sh``)
+     - a gate under Metal1 of 369 times its area, whose diode meets it only
+       through Metal2
+     - ``Ant.b_Metal1 markers 1`` (ratio 369)
    * - bank enables (``scripts/bank_check.sh``)
      - a copy of the RTL in which every lane holds its bank's ``A_REN`` high
      - ``bank 0 enabled with A_REN 1 and A_WEN 1`` (546 violations in the
@@ -41,6 +45,12 @@ check-cases`` on the working tree after commit ``1e48f6d``, in which all seven
 cases failed as expected in 25 s. Its patch is applied to a copy of ``rtl/``
 under ``build/checks/cases``, and its design description runs the bank run
 alone.
+
+The GDS antenna case was added with that check. ``make check-cases`` on
+commit ``602f33e`` failed all eleven cases as expected in 17 s. It also
+runs the check on the same gate with its Metal1 joined to the diode, which
+must pass and did; the kit's own deck, run once on the first layout, gives no marker
+(runs, Antenna diodes beside the macros).
 
 The cases and their generators are in ``tests/cases/``. CI runs them at every
 landing.

@@ -10,74 +10,91 @@ IHP SG13G2 at 140 MHz with nine 256 x 32 SRAM macros, and again at 150 MHz
 as a speed grade (`clf150`) on the same outline, pins and RTL. Revision B, a
 dead-crystal mask, follows as an ECO in both grades.
 
-![Routed block](runs/clf_routed_1_3.png)
+![Routed block](runs/clf_routed_1_4.png)
 
 The picture is the routed layout of revision A at 140 MHz in the Release
-1.3 build: banks 0 to 3 along the north edge, banks 7 to 4 along the south
+1.4 build: banks 0 to 3 along the north edge, banks 7 to 4 along the south
 edge, bank 8 on the east edge, crystal stream pins on the west edge, link
 pins on the east, and the TopMetal1 supply straps across the die.
 
 ## Status
 
-Release 1.3 is signed off. Its build, `make signoff-grade` for both grades
-side by side (8 and 7 threads) with `--record` in the working build folder
-at commit `7fe1541`, built all four levels (`clf`, `clf_revb`, `clf150`,
-`clf150_revb`) from the changed RTL and gave SIGNOFF PASS for each. Every
-own check of the four passed (the bank enable check after a fix, runs,
-Release 1.3), the views of all four were written, and the grade's abstracts
-match the 140 MHz ones (`make check-dropin`). A repeat from a clean clone
-of `31ad078` (the same RTL and scripts) with an empty build folder gave
-SIGNOFF PASS at all four levels, the same recorded figures and byte-equal
-layout databases (runs, Release 1.3, Repeat from a clean clone). Release
-1.2 (commit `a5d1911`) stays buildable from its commit. `signoff/pending`
-has no open row.
+Release 1.4 is signed off. Its build, `make final revb` (8 threads at
+140 MHz, 7 at 150 MHz, side by side) and then `make signoff-grade` with
+`--record` (6 and 5 threads) in the working build folder at commit
+`602f33e`, built all four levels (`clf`, `clf_revb`, `clf150`,
+`clf150_revb`) and gave SIGNOFF PASS for each. Every own check of the four
+passed, the new GDS antenna check among them, and the views of all four
+were written (runs, Release 1.4). Release 1.3 (commit `7fe1541`) stays
+buildable from its commit. `signoff/pending` has no open row.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 mends two faults of the AXI port around a reset and times
-`scan_en` at sign-off:
+Release 1.4 mends antenna faults that sign-off does not see. In the Release
+1.3 layout, the net into `A_ADDR[0]` of bank 4 reached an antenna ratio of
+245 on Metal4 against the kit's 200 in the GDS, counting the SRAM's own
+wire and a diode only from the metal that joins it. Sign-off's antenna
+check, OpenROAD's `check_antennas`, reads only the SRAM's LEF figures, and
+the kit's own deck counts a diode on every layer once any layer joins it.
 
-- `aresetn` now clears `s_axi_bvalid` and `s_axi_rvalid`, with their
-  response and data fields, as soon as it falls, as AXI requires. Answered
-  flags on the synchronized reset keep an answered write from being issued
-  to the core again.
-- A core reset acts only once the AXI side has raised its link reset and
-  dropped its readies, so the port takes no transfer while the core is in
-  reset. The Interface document (Resets) gives the edge at which it acts.
-- The sign-off mode `shift` leaves `scan_en` free, so its paths to the scan
-  flops, clock gates and `scan_out` gates are timed at the 40 ns scan period
-  and appear in the hand-off SDC view.
+- Each SRAM input pin has an `sg13g2_antennanp` diode beside it, and each
+  gate input on a net driven by an SRAM output or an input port has one
+  beside its cell: 1,954 diodes, placed before global routing with every
+  other cell locked. The rule is applied again after the hold repair and in
+  revision B's ECO, and a stage fails if a pin has no diode within 40 um
+  (specification, Macros; `flow/antenna_diodes.tcl`).
+- `make check-antenna`, an own check of every level, runs the kit's antenna
+  deck on the final GDS with the SRAMs' own layout, edited at run time so
+  that a diode counts only from the metal that joins it. All four levels
+  give 0 markers. The same check on the 140 MHz GDS with its diodes deleted
+  gives 162 markers, 88 of them inside the banks (runs, Antenna diodes
+  beside the macros).
+- Every input of the abstract with a load now carries the diffusion of its
+  diode. In the chip-level trial of the abstract no net broke OpenROAD's
+  check and the kit's deck found no marker, where the Release 1.2 abstract
+  had given 243.2 on `scan_en` (runs, Chip-level antenna trial of the block
+  abstract).
 
-The RTL change is in `clf_axi.v`, `clf_regs.v` and `clf.v` (commit
-`7fe1541`, with its reasons). The bench's `reset_axi` and `reset_core` runs
-check both faults and fail on the earlier RTL (runs, Release 1.3). No ECO
-or metal change script of an earlier layout was needed again, and revision
-B's ECO ran unchanged on the new databases.
+The RTL is unchanged. The placement is Release 1.3's; the layouts differ
+from global routing on, and revision B's ECO ran unchanged on the new
+databases.
 
 | figure | 140 MHz, A | 150 MHz, A | 140 MHz, B | 150 MHz, B |
 |---|---|---|---|---|
-| setup, slow corner | +0.003 ns | +0.023 ns | +0.003 ns | +0.023 ns |
-| hold inside the block, fast corner | +0.042 ns | +0.036 ns | +0.042 ns | +0.036 ns |
-| hold at the bank inputs, fast and slow corner | +0.085, +0.244 ns | +0.062, +0.231 ns | +0.085, +0.246 ns | +0.062, +0.231 ns |
-| clock-pin slew, typical corner | 107.8 ps | 116.3 ps | 107.8 ps | 116.5 ps |
-| clock insertion, slow corner | 2.425 ns | 2.492 ns | 2.425 ns | 2.492 ns |
-| spread between registers, slow corner | 0.515 ns | 0.593 ns | 0.514 ns | 0.593 ns |
-| idle over full-load cell power | 13.68% | 13.75% | 13.72% | 13.79% |
-| full-load power | 34.2 mW | 36.7 mW | 34.1 mW | 36.6 mW |
-| placed standard cells | 53,125 | 53,102 | 53,164 | 53,140 |
-| cells added or moved by the ECO | | | 38 and 0 | 38 and 0 |
+| setup, slow corner | +0.164 ns | +0.009 ns | +0.164 ns | +0.009 ns |
+| hold inside the block, fast corner | +0.041 ns | +0.042 ns | +0.041 ns | +0.042 ns |
+| hold at the bank inputs, fast and slow corner | +0.085, +0.258 ns | +0.068, +0.268 ns | +0.085, +0.260 ns | +0.068, +0.268 ns |
+| clock-pin slew, typical corner | 108.4 ps | 124.2 ps | 108.4 ps | 124.3 ps |
+| clock insertion, slow corner | 2.411 ns | 2.500 ns | 2.411 ns | 2.499 ns |
+| spread between registers, slow corner | 0.519 ns | 0.594 ns | 0.517 ns | 0.594 ns |
+| idle over full-load cell power | 13.71% | 13.79% | 13.75% | 13.83% |
+| full-load power | 34.3 mW | 36.7 mW | 34.2 mW | 36.6 mW |
+| placed standard cells | 55,138 | 55,135 | 55,176 | 55,174 |
+| antenna markers, GDS check | 0 | 0 | 0 | 0 |
+| cells added or moved by the ECO | | | 38 and 0 | 39 and 0 |
 
-The alignment window of the two clock pins at 140 MHz widened to 166 ps
-late and 159 ps early (integration notes, Clocks), from 78 and 177 ps in
-Release 1.2. These stay open or weak:
+The alignment window of the two clock pins at 140 MHz is 155 ps late and
+169 ps early (integration notes, Clocks), against 166 and 159 ps in Release
+1.3. These stay open or weak:
 
-- Setup is met with little margin: +3 ps at 140 MHz and +23 ps at
-  150 MHz, against +139 and +80 ps in Release 1.2. At 140 MHz the worst
-  path is the enable of the clustering core's region gate copies. It is
-  decoded beside the mark registers, near x = 1,530 um, and crosses 0.8 to
-  1.1 mm through nine repeaters to copies placed near x = 400 to 710 um,
-  whose clock arrives 0.93 ns before the launching register's (Release 1.3
-  build, sign-off setup report and final database). No fix was tried.
+- Setup at 150 MHz is met with little margin: +0.009 ns, against +0.023 ns
+  in Release 1.3. The worst path is the cluster energy sum, from
+  `cluster.center_energy[210]` to `cluster.sum_energy[96]`: 5.27 ns from
+  the launching register's clock pin to the capturing register's data
+  pin, whose clock arrives 0.45 ns before the launching one's (Release 1.4
+  build, sign-off setup report). At 140 MHz setup is +0.164 ns, against
+  +0.003 ns in Release 1.3, where the enable of the clustering core's region
+  gate copies was worst; that path now has +0.172 ns. Neither change was
+  sought: the diodes and the layouts from global routing on are all that
+  changed, and no fix of either path was tried.
+- Sign-off's antenna check reads the SRAM's LEF figures and not its layout,
+  and it counts a diode on every layer. `make check-antenna` stands in for
+  the GDS with the SRAMs' own metal, on its own copy of the kit's deck
+  (runs, Antenna diodes beside the macros). In a trial of the rule on the
+  clock tree database, 73 of the 1,954 diodes lay 20 to 40 um from their
+  pins, and the farthest in the build lies 38.9 um from its pin. The check
+  shows that the router joined them low enough in this build; a new route
+  needs the check again.
 - The bench has no metastability model, so the edges that the Interface
   document gives for a late synchronizer are proved on the RTL with a
   synchronizer model instead, not simulated (runs, Reset edges proof,
@@ -98,8 +115,11 @@ Release 1.2. These stay open or weak:
   diffusion areas but not its partial metal areas, so the chip must run the
   kit's antenna deck (runs, Chip-level antenna trial of the block abstract;
   integration notes, Views). The abstract gives each gate area on the pin's
-  own layer and the whole net's metal on each layer. There is no antenna
-  diode beside each block input.
+  own layer and the whole net's metal on each layer. It gives each input
+  with a load the diffusion of its diode, which such a check counts from
+  the pin's layer, although the block's route may join the diode higher;
+  the chip-level trial found no such net (runs, Chip-level antenna trial of
+  the block abstract).
 - The technology LEF, cell LEF and cell GDS stay the platform's. The block's
   DEF names the platform's via rule and can be read only with the
   platform's technology LEF (runs, Standard-cell views of the platform and
@@ -120,7 +140,12 @@ Release 1.2. These stay open or weak:
 
 ## Earlier releases
 
-Release 1.2 (clean clone of `a5d1911`) added the 150 MHz grade and rebuilt
+Release 1.3 (commit `7fe1541`, repeated from a clean clone of `31ad078`)
+mended two faults of the AXI port around a reset: `aresetn` clears
+`s_axi_bvalid` and `s_axi_rvalid` as soon as it falls, and a core reset acts
+only once the AXI side has dropped its readies. It also timed `scan_en` at
+sign-off in `shift`. Its setup was +0.003 ns at 140 MHz and +0.023 ns at
+150 MHz (runs, Release 1.3). Release 1.2 (clean clone of `a5d1911`) added the 150 MHz grade and rebuilt
 the 140 MHz levels, with setup of +0.139 ns at 140 MHz and +0.080 ns at
 150 MHz (runs, Release 1.2). Release 1.1 (clean clone of `fa75840`) moved
 every step to the kit's standard-cell Liberty, repaired slew and hold on the
@@ -150,7 +175,7 @@ hold the block's 1.5% share of the static IR drop.
 
 ## Targets
 
-Figures come from the Release 1.3 build (see `runs/`). Timing is from
+Figures come from the Release 1.4 build (see `runs/`). Timing is from
 sign-off with extracted parasitics, 5% derates and the specification's
 uncertainty.
 
@@ -158,19 +183,19 @@ uncertainty.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup, slow corner | 7.142 ns, slack >= 0 | +0.003 ns | sign-off |
-| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.042 ns fast, +0.115 ns slow; bank inputs +0.085 ns fast, +0.244 ns slow | sign-off, `make timing-report` for the banks |
+| core clock, setup, slow corner | 7.142 ns, slack >= 0 | +0.164 ns | sign-off |
+| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.041 ns fast, +0.092 ns slow; bank inputs +0.085 ns fast, +0.258 ns slow | sign-off, `make timing-report` for the banks |
 | AXI clock | 14.284 ns, synchronous with `clk` | met in every mode and corner | sign-off |
-| uncertainty, port budgets, derates, modes | as locked | sdc, constrained, exceptions and clocks pass in `func` and `shift`, with `scan_en` timed in `shift`; port skew 0.290 ns | sign-off |
+| uncertainty, port budgets, derates, modes | as locked | sdc, constrained, exceptions and clocks pass in `func` and `shift`, with `scan_en` timed in `shift`; port skew 0.281 ns | sign-off |
 | full scan, 8 chains | 8 chains | 8 chains of 831 or 832 flops, one lockup latch; shift simulation passes | sign-off, `scripts/scan_shift.sh` |
 | clock gating throughout | region and register gates | 26 region gates in RTL and fine gates from synthesis, both cloned in the tree | Release 1.1 run |
-| outline | about 1.5:1, 50% | 1.52, 49.7% at the floorplan, 53.8% placed, 58.1% routed | sign-off, `scripts/utilization.tcl` |
+| outline | about 1.5:1, 50% | 1.52, 49.7% at the floorplan, 53.8% placed, 58.6% routed | sign-off, `scripts/utilization.tcl` |
 | pins by side, layers, macro orientation | as required | passes | `make check-floorplan` |
-| static IR drop | 3% per rail, block share 1.5% | 0.061% (0.73 mV) with feeds at the chip's strap crossings | sign-off |
+| static IR drop | 3% per rail, block share 1.5% | 0.059% (0.71 mV) with feeds at the chip's strap crossings | sign-off |
 | DRC, LVS | clean | clean (SRAMs as the kit's black boxes) | sign-off |
-| clock insertion delay | 2.7 ns | 2.425 ns slow; clock-pin slew 107.8 ps against 135 ps (limit 150 ps) at the typical corner; 0.515 ns between registers | `scripts/clock_insertion.sh`, sign-off |
-| idle power | 15% of full load | 13.68% (4.48 mW over 32.76 mW) | `scripts/idle_power.sh` |
-| full-load power | | 34.2 mW over the workload stream | sign-off |
+| clock insertion delay | 2.7 ns | 2.411 ns slow; clock-pin slew 108.4 ps against 135 ps (limit 150 ps) at the typical corner; 0.519 ns between registers | `scripts/clock_insertion.sh`, sign-off |
+| idle power | 15% of full load | 13.71% (4.49 mW over 32.77 mW) | `scripts/idle_power.sh` |
+| full-load power | | 34.3 mW over the workload stream | sign-off |
 | latency | 15 cycles | 13 | bench workload |
 | frame interval | 32 cycles | 32 | bench workload |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | sign-off |
@@ -179,16 +204,16 @@ uncertainty.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, slow corner | slack >= 0 | +0.003 ns | sign-off |
-| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.042 ns fast, +0.115 ns slow; bank inputs +0.085 ns fast, +0.246 ns slow | sign-off, `make timing-report VARIANT=revb` for the banks |
+| setup, slow corner | slack >= 0 | +0.164 ns | sign-off |
+| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.041 ns fast, +0.092 ns slow; bank inputs +0.085 ns fast, +0.260 ns slow | sign-off, `make timing-report VARIANT=revb` for the banks |
 | frozen clock tree, macros, pins | unchanged | frozen check passes, 8 new clock sinks allowed | sign-off |
 | cells added or moved | 400 | 38 added, 0 moved, 78 nets routed again | sign-off `eco_cells`, ECO log |
 | new flops on existing leaves and chains | as required | 8 flops on the window flags' leaves, chains of 831 to 835 | ECO log, `scripts/scan_shift.sh` |
 | equivalence with the revision B RTL | | passes | sign-off |
-| clock insertion delay | 2.7 ns | 2.425 ns slow | `scripts/clock_insertion.sh` |
-| idle power | 15% of full load | 13.72% (4.48 mW over 32.68 mW) | `scripts/idle_power.sh` |
-| full-load power | | 34.1 mW | sign-off |
-| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.061% | sign-off |
+| clock insertion delay | 2.7 ns | 2.411 ns slow | `scripts/clock_insertion.sh` |
+| idle power | 15% of full load | 13.75% (4.50 mW over 32.69 mW) | `scripts/idle_power.sh` |
+| full-load power | | 34.2 mW | sign-off |
+| DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.059% | sign-off |
 | latency, frame interval | 15, 32 cycles | 13, 32 | bench workload |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
@@ -196,16 +221,16 @@ uncertainty.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup, slow corner | 6.666 ns, slack >= 0 | +0.023 ns | sign-off |
-| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.036 ns fast, +0.117 ns slow; bank inputs +0.062 ns fast, +0.231 ns slow | sign-off, `make timing-report GRADE=150` for the banks |
+| core clock, setup, slow corner | 6.666 ns, slack >= 0 | +0.009 ns | sign-off |
+| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.042 ns fast, +0.094 ns slow; bank inputs +0.068 ns fast, +0.268 ns slow | sign-off, `make timing-report GRADE=150` for the banks |
 | AXI clock | 13.332 ns, synchronous with `clk` | met in every mode and corner | sign-off |
-| uncertainty, port budgets, derates, modes | as at 140 MHz | sdc, constrained, exceptions and clocks pass in `func` and `shift`; port skew 0.347 ns | sign-off |
+| uncertainty, port budgets, derates, modes | as at 140 MHz | sdc, constrained, exceptions and clocks pass in `func` and `shift`; port skew 0.346 ns | sign-off |
 | full scan, 8 chains | 8 chains | 6,652 flops on 8 chains; shift simulation passes | sign-off, `scripts/scan_shift.sh` |
 | outline, pins, layers, supply straps | equal to `clf` | abstract equal to `clf`'s in size, pins, layers and shapes | `make check-dropin` |
 | static IR drop | block share 1.5% | 0.066% | sign-off |
 | DRC, LVS | clean | clean | sign-off |
-| clock insertion delay | 2.7 ns | 2.492 ns slow; clock-pin slew 116.3 ps against 135 ps (limit 150 ps) at the typical corner; 0.593 ns between registers | `scripts/clock_insertion.sh`, sign-off |
-| idle power | 15% of full load | 13.75% (4.82 mW over 35.08 mW) | `scripts/idle_power.sh` |
+| clock insertion delay | 2.7 ns | 2.500 ns slow; clock-pin slew 124.2 ps against 135 ps (limit 150 ps) at the typical corner; 0.594 ns between registers | `scripts/clock_insertion.sh`, sign-off |
+| idle power | 15% of full load | 13.79% (4.84 mW over 35.11 mW) | `scripts/idle_power.sh` |
 | latency, frame interval | 15, 32 cycles | 13, 32 | bench workload at 6.666 ns |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
@@ -213,12 +238,12 @@ uncertainty.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, slow corner | slack >= 0 | +0.023 ns | sign-off |
-| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.036 ns fast, +0.117 ns slow; bank inputs +0.062 ns fast, +0.231 ns slow | sign-off, `make timing-report GRADE=150 VARIANT=revb` for the banks |
+| setup, slow corner | slack >= 0 | +0.009 ns | sign-off |
+| hold, every corner | slack >= 0, at least +20 ps at the fast corner | +0.042 ns fast, +0.099 ns slow; bank inputs +0.068 ns fast, +0.268 ns slow | sign-off, `make timing-report GRADE=150 VARIANT=revb` for the banks |
 | frozen clock tree, macros, pins | unchanged | frozen check passes, 8 new clock sinks allowed | sign-off |
-| cells added or moved | 400 | 38 added, 0 moved, 78 nets routed again | sign-off `eco_cells`, ECO log |
-| clock insertion delay | 2.7 ns | 2.492 ns slow; clock-pin slew 116.5 ps | `scripts/clock_insertion.sh`, sign-off |
-| idle power | 15% of full load | 13.79% (4.82 mW over 34.98 mW) | `scripts/idle_power.sh` |
+| cells added or moved | 400 | 39 added, 0 moved, 79 nets routed again | sign-off `eco_cells`, ECO log |
+| clock insertion delay | 2.7 ns | 2.499 ns slow; clock-pin slew 124.3 ps | `scripts/clock_insertion.sh`, sign-off |
+| idle power | 15% of full load | 13.83% (4.84 mW over 35.01 mW) | `scripts/idle_power.sh` |
 | DRC, LVS, static IR drop | clean, clean, 1.5% | clean, clean, 0.066% | sign-off |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
@@ -264,6 +289,7 @@ The project needs these tools as installed on the build machine:
     make check-floorplan # floorplan and scan targets on the placed design
     make check-banks     # bank enables of the RTL over every bench run
     make survivor-compare # each surviving mutant against the unchanged design at every port
+    make check-antenna   # the kit's antenna rules on the final GDS, a diode counted only from the metal joining it
     make check-cases     # each own check on its bad input
     make check-dropin    # the 150 MHz grade's abstracts against the 140 MHz grade's, after both sign-off runs
     make endpoint-classes GRADE=150 # failing setup endpoints by class, with sign-off's constraints
