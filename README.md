@@ -55,9 +55,9 @@ the kit's own deck counts a diode on every layer once any layer joins it.
   had given 243.2 on `scan_en` (runs, Chip-level antenna trial of the block
   abstract).
 
-The RTL is unchanged. The placement is Release 1.3's; the layouts differ
-from global routing on, and revision B's ECO ran unchanged on the new
-databases.
+The RTL, the constraints and the flow up to the clock tree are those of
+Release 1.3; the diodes enter at global routing. Revision B's ECO ran on the
+new databases with the diode rule added, which added no diode.
 
 | figure | 140 MHz, A | 150 MHz, A | 140 MHz, B | 150 MHz, B |
 |---|---|---|---|---|
@@ -79,14 +79,15 @@ The alignment window of the two clock pins at 140 MHz is 155 ps late and
 
 - Setup at 150 MHz is met with little margin: +0.009 ns, against +0.023 ns
   in Release 1.3. The worst path is the cluster energy sum, from
-  `cluster.center_energy[210]` to `cluster.sum_energy[96]`: 5.27 ns from
+  `cluster.center_energy[210]` to `cluster.sum_energy[96]`: 5.72 ns from
   the launching register's clock pin to the capturing register's data
   pin, whose clock arrives 0.45 ns before the launching one's (Release 1.4
   build, sign-off setup report). At 140 MHz setup is +0.164 ns, against
   +0.003 ns in Release 1.3, where the enable of the clustering core's region
   gate copies was worst; that path now has +0.172 ns. Neither change was
-  sought: the diodes and the layouts from global routing on are all that
-  changed, and no fix of either path was tried.
+  sought: the flow up to the clock tree is unchanged, no net of either
+  path carries a diode, and the routes and repairs from global routing on
+  differ. No fix of either path was tried.
 - Sign-off's antenna check reads the SRAM's LEF figures and not its layout,
   and it counts a diode on every layer. `make check-antenna` stands in for
   the GDS with the SRAMs' own metal, on its own copy of the kit's deck
