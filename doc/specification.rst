@@ -620,9 +620,10 @@ gaps inside each pair, because a cell there could reach neither neighbour's
 pins.
 
 A gate counts a driver's or a diode's diffusion only from the metal layer
-that joins it. The macros' input gates lie inside the macros, whose own wire
-takes up to 41% of the kit's antenna ratio of 200 before the route adds any,
-and OpenROAD's antenna check does not see that wire. A gate on a net driven
+that joins it. The macros' input gates lie inside the macros, whose LEF
+gives their own metal on an address pin as up to 72 times the pin's gate
+area, over a third of the kit's antenna ratio of 200, before the route adds
+any, and OpenROAD's antenna check does not see that metal. A gate on a net driven
 by a macro output or by an input port meets its driver only through the
 macro's metal or the chip's. So each macro input has an
 ``sg13g2_antennanp`` diode beside its pin, one row out from the halo, and

@@ -1,8 +1,9 @@
 # antenna diodes beside the macros and on the input ports' loads
 # A gate counts a driver's or a diode's diffusion only from the metal layer
-# that joins it. The SRAM's input gates lie inside the macro, whose own
-# wire takes up to 41 percent of the kit's ratio of 200 before the route
-# adds any, and OpenROAD's check_antennas does not see that wire. A gate
+# that joins it. The SRAM's input gates lie inside the macro, whose LEF
+# gives its own metal on an address pin as up to 72 times the gate area,
+# over a third of the kit's ratio of 200, before the route adds any, and
+# OpenROAD's check_antennas does not see that metal. A gate
 # on a net driven by a macro output or by an input port of the block meets
 # its driver only through the macro's metal or the chip's. So each macro
 # input gets a diode beside its pin, and each gate input on a net that a

@@ -1,15 +1,17 @@
 Antenna diodes beside the macros
 ================================
 
-The final GDS of ``clf`` and ``clf_revb`` in the Release 1.3 layout broke
-the kit's antenna rule on one net, ``net20689``, into
-``lanes[4].calibration.bank.memory/A_ADDR[0]``: a cumulative ratio of 245 on
-Metal4 against 200. The ratio counts the SRAM's own wire, which takes up to
-41% of the limit and which OpenROAD's ``check_antennas`` does not see, and
-it counts a driver or diode only from the metal layer that joins it to the
-gate. Sign-off's antenna check runs ``check_antennas`` and passed. The
-kit's ``antenna.drc`` counts a net's diode on every layer once any layer
-joins it, and so passes most such nets.
+A gate counts a driver's or a diode's diffusion only from the metal layer
+that joins it. The SRAM's input gates lie inside the macro, and the SRAM's
+LEF gives its own metal on an address pin as up to 72 times the pin's gate
+area (``A_ADDR[3]``), over a third of the kit's antenna ratio of 200, before
+the route adds any.
+Sign-off's antenna check runs OpenROAD's ``check_antennas``, which reads only
+the SRAM's LEF figures. The kit's ``antenna.drc`` counts a net's diode on
+every layer once any layer joins it. Neither shows a gate whose metal,
+summed up the layers with the SRAM's own, passes the ratio before a diode
+is joined to it. This record covers the diodes that the flow places for
+that, and the GDS check that shows the result.
 
 Change
 ------
@@ -132,6 +134,7 @@ same layout with its diodes gives none.
 Not done
 --------
 
-The Release 1.3 layout, in which the fault was found, was not rebuilt, so
-the check was not run on it. The chip-level trial of the abstract is in its
-own record (runs, Chip-level antenna trial of the block abstract).
+The check was not run on a layout without the diodes other than the copy
+above, whose routes keep the wires that joined the diodes. The chip-level
+trial of the abstract is in its own record (runs, Chip-level antenna trial
+of the block abstract).

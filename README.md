@@ -30,12 +30,14 @@ buildable from its commit. `signoff/pending` has no open row.
 
 ## Release 1.4
 
-Release 1.4 mends antenna faults that sign-off does not see. In the Release
-1.3 layout, the net into `A_ADDR[0]` of bank 4 reached an antenna ratio of
-245 on Metal4 against the kit's 200 in the GDS, counting the SRAM's own
-wire and a diode only from the metal that joins it. Sign-off's antenna
-check, OpenROAD's `check_antennas`, reads only the SRAM's LEF figures, and
-the kit's own deck counts a diode on every layer once any layer joins it.
+Release 1.4 protects the gates behind the SRAM pins and the block's inputs
+from antenna damage that sign-off does not see. A gate counts a driver's or
+a diode's diffusion only from the metal layer that joins it, and the
+SRAM's LEF gives its own metal on an address pin as up to 72 times the
+pin's gate area, over a third of the kit's ratio of 200, before the route
+adds any. Sign-off's antenna check, OpenROAD's `check_antennas`, reads only the
+SRAM's LEF figures, and the kit's own deck counts a diode on every layer
+once any layer joins it.
 
 - Each SRAM input pin has an `sg13g2_antennanp` diode beside it, and each
   gate input on a net driven by an SRAM output or an input port has one
