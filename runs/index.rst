@@ -251,6 +251,17 @@ are estimated from placement or global routing, as the column says.
      - 0
      - 0 (DRC deck), 0 antenna markers
      - 58.6% utilization
+   * - Release 1.4 repeat from a clean clone
+     - ``7fe1541``, revision B with ``eco/rtl.patch``
+     - ``dc1ecc9`` (flow of ``602f33e``), empty build folder, ``make final revb`` at 8 and 7 threads
+     - GDS of all four levels; no sign-off run, inputs equal to the build's
+     -
+     -
+     -
+     -
+     -
+     -
+     - every final database, netlist and DEF as the build's
 
 Records
 -------

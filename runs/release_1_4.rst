@@ -170,9 +170,36 @@ The alignment window of the two clock pins (integration notes, Clocks) is
 155 ps late and 169 ps early at 140 MHz, against 166 and 159 ps in Release
 1.3, and 167 ps late and 172 ps early at 150 MHz, against 176 and 198 ps.
 
+Repeat from a clean clone
+-------------------------
+
+Commit ``dc1ecc9``, which has the flow of ``602f33e``, was cloned into an
+empty folder with an empty build folder, and ``make final revb`` ran for
+each grade at 8 and 7 threads side by side, from 17:16 to 18:19 UTC. The
+stage keys of all four final databases were those of the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - compared with the build
+     - result
+   * - ``3_place.odb``, ``4_cts.odb``, ``5_route.odb`` of revision A, and
+       ``6_final.odb``, ``6_final.v`` and ``6_final.def`` of all four levels
+     - equal byte for byte
+   * - GDS of the four levels
+     - equal once the dates in the library and structure headers are zeroed
+   * - ``5_1_grt.odb`` of both grades
+     - differ; the route and final databases after them are equal. Which of
+       their contents differs was not looked into.
+
+Sign-off, the own checks and the views were not run on the repeat, since
+their inputs are equal to the build's. Commit ``6330e8a`` changed a comment
+of ``flow/antenna_diodes.tcl``, which is an input of the global routing key,
+so a build of later commits reruns from global routing.
+
 Not done
 --------
 
-The build was not repeated from a clean clone. ``make liberty-cross-check``
+``make liberty-cross-check``
 and ``make clock-report`` were not run on this build. The chip-level antenna
 trial was run on revision A's abstract at 140 MHz only.

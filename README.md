@@ -25,7 +25,11 @@ Release 1.4 is signed off. Its build, `make final revb` (8 threads at
 `602f33e`, built all four levels (`clf`, `clf_revb`, `clf150`,
 `clf150_revb`) and gave SIGNOFF PASS for each. Every own check of the four
 passed, the new GDS antenna check among them, and the views of all four
-were written (runs, Release 1.4). Release 1.3 (commit `7fe1541`) stays
+were written (runs, Release 1.4). The layouts of a clean clone of
+`dc1ecc9`, built with the same commands and thread counts into an empty
+build folder, are byte-equal to the build's in every final database,
+netlist and DEF, and in the GDS once its dates are zeroed (runs, Release
+1.4, Repeat from a clean clone). Release 1.3 (commit `7fe1541`) stays
 buildable from its commit. `signoff/pending` has no open row.
 
 ## Release 1.4
